@@ -21,6 +21,7 @@ all: test
 -include tests/test.mk
 -include tests/scan.mk
 -include tests/flat.mk
+-include tests/routing.mk
 -include flow/tile.mk
 -include flow/top.mk
 
@@ -68,7 +69,9 @@ signoff:
 	$(MAKE) top-finish
 	$(SIGNOFF) run $(TOP_CONFIG)
 	$(MAKE) xcheck xcheck-selftest scan-shift scan-shift-selftest scan-shift-top \
-	  tile-check-floorplan check-floorplan-selftest flat-timing flat-timing-selftest
+	  tile-check-floorplan check-floorplan-selftest top-check-floorplan \
+	  top-check-floorplan-selftest top-crossings top-crossings-selftest \
+	  flat-timing flat-timing-selftest
 
 clean:
 	rm -rf $(BUILD)/*

@@ -6,6 +6,8 @@
 # openroad -exit scripts/check_floorplan.tcl, with CHECK_TARGETS (a targets
 # file such as flow/tile/targets.tcl), CHECK_DB (a placed database) and the
 # flow's settings (MIN_ROUTING_LAYER, MAX_ROUTING_LAYER) in the environment.
+# CHECK_CHAINS names the stitched chain order where it does not lie beside
+# the database.
 # Exits 1 on any miss, and on anything that keeps a check from running.
 
 set failures 0
@@ -127,15 +129,18 @@ if {[catch {
     }
     lassign $area x0 y0 x1 y1
     set used 0.0
+    set macro_area 0.0
     foreach cell $cells {
       lassign $cell inst cx0 cy0 cx1 cy1 cell_area
       set x [expr {($cx0 + $cx1) / 2}]
       set y [expr {($cy0 + $cy1) / 2}]
       if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
         set used [expr {$used + $cell_area}]
+        if {[[$inst getMaster] isBlock]} { set macro_area [expr {$macro_area + $cell_area}] }
       }
     }
-    set percent [expr {100.0 * $used / ([um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]])}]
+    set region_area [expr {[um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
+    set percent [expr {100.0 * $used / $region_area}]
     set misses {}
     if {$percent > $targets(utilization_max)} {
       lappend misses [format "%.1f%% is over %.1f%%" $percent $targets(utilization_max)]
@@ -143,8 +148,12 @@ if {[catch {
     if {$percent < $targets(utilization_min)} {
       lappend misses [format "%.1f%% is under %.1f%%" $percent $targets(utilization_min)]
     }
-    verdict "util $name" $misses [format "%.1f%% of %.0f um2" $percent \
-      [expr {[um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]]
+    set figure [format "%.1f%% of %.0f um2" $percent $region_area]
+    if {$macro_area > 0} {
+      append figure [format ", macros %.1f%% and cells %.1f%%" [expr {100.0 * $macro_area / $region_area}] \
+        [expr {100.0 * ($used - $macro_area) / $region_area}]]
+    }
+    verdict "util $name" $misses $figure
   }
 
   # --------------------------------------------------------------------------
@@ -163,21 +172,96 @@ if {[catch {
   }
   verdict keepouts $misses "[llength $targets(keepouts)] areas"
 
+  # Where macro_orient_of is given, each macro has the orientation of the
+  # first pattern that matches its name.
   set misses {}
   set macros 0
+  set orient_of [expr {[info exists targets(macro_orient_of)] ? $targets(macro_orient_of) : {}}]
+  set found [dict create]
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     incr macros
+    dict incr found [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+      lappend misses "$name is not placed"
+    }
     if {[$inst getOrient] ni $targets(macro_orients)} {
-      lappend misses "[$inst getName] is [$inst getOrient], not one of $targets(macro_orients)"
+      lappend misses "$name is [$inst getOrient], not one of $targets(macro_orients)"
+    }
+    if {[llength $orient_of]} {
+      set expected ""
+      foreach {pattern orient} $orient_of {
+        if {[string match $pattern $name]} { set expected $orient; break }
+      }
+      if {$expected eq ""} {
+        lappend misses "$name matches no entry of macro_orient_of"
+      } elseif {[$inst getOrient] ne $expected} {
+        lappend misses "$name is [$inst getOrient], not $expected"
+      }
     }
   }
-  verdict macros $misses "$macros macros"
+  if {[info exists targets(macro_counts)]} {
+    foreach {master count} $targets(macro_counts) {
+      set placed [expr {[dict exists $found $master] ? [dict get $found $master] : 0}]
+      if {$placed != $count} {
+        lappend misses "$placed of $master, not $count"
+      }
+    }
+    if {$macros != [tcl::mathop::+ {*}[dict values $targets(macro_counts)]]} {
+      lappend misses "$macros macros, of types [lsort [dict keys $found]]"
+    }
+  }
+  set kinds [lmap {master count} [lsort -stride 2 -index 0 $found] { format "%d %s" $count $master }]
+  verdict macros $misses "$macros macros[expr {$macros ? " ([join $kinds {, }])" : ""}]"
+
+  # West to east in the listed order, level, with channels no wider than
+  # channel_max
+  if {[info exists targets(tile_row)]} {
+    set misses {}
+    set channels {}
+    set previous ""
+    foreach name $targets(tile_row) {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        lappend misses "$name is missing"
+        set previous ""
+        continue
+      }
+      set box [$inst getBBox]
+      if {$previous ne ""} {
+        lassign $previous previous_name west_box
+        set gap [um [expr {[$box xMin] - [$west_box xMax]}]]
+        lappend channels [format %.2f $gap]
+        if {[$box yMin] != [$west_box yMin] || [$box yMax] != [$west_box yMax]} {
+          lappend misses "$name is not level with $previous_name"
+        }
+        if {$gap < 0} {
+          lappend misses "$name does not stand east of $previous_name"
+        } elseif {$gap > $targets(channel_max)} {
+          lappend misses [format "channel %s to %s is %.2f um, over %.2f um" \
+            $previous_name $name $gap $targets(channel_max)]
+        }
+      }
+      set previous [list $name $box]
+    }
+    verdict "tile row" $misses "channels [join $channels {, }] um"
+  }
 
   # --------------------------------------------------------------------------
   # Pins
   # --------------------------------------------------------------------------
 
+  # An inner face, such as the column's face to the notch, is a line
+  # x0 y0 x1 y1 in um that a pin box touches with one side.
+  set faces {}
+  foreach side $targets(pin_sides) {
+    if {[info exists targets(face,$side)]} {
+      lappend faces $side [lmap value $targets(face,$side) { ord::microns_to_dbu $value }]
+    }
+  }
+
+  set pin_edges [expr {[info exists targets(pin_edges)] ? $targets(pin_edges) : {}}]
   set misses {}
   set supply_misses {}
   set signal_pins 0
@@ -200,7 +284,25 @@ if {[catch {
         if {[$box xMax] == [$die xMax]} { set side east }
         if {[$box yMin] == [$die yMin]} { set side south }
         if {[$box yMax] == [$die yMax]} { set side north }
-        if {$side ni $targets(pin_sides)} {
+        foreach {face line} $faces {
+          lassign $line x0 y0 x1 y1
+          if {$x0 == $x1 && ([$box xMin] == $x0 || [$box xMax] == $x0) &&
+              [$box yMin] >= $y0 && [$box yMax] <= $y1} { set side $face }
+          if {$y0 == $y1 && ([$box yMin] == $y0 || [$box yMax] == $y0) &&
+              [$box xMin] >= $x0 && [$box xMax] <= $x1} { set side $face }
+        }
+        if {[llength $pin_edges]} {
+          set expected ""
+          foreach {pattern edge} $pin_edges {
+            if {[string match $pattern $name]} { set expected $edge; break }
+          }
+          if {$expected eq ""} {
+            lappend misses "$name matches no entry of pin_edges"
+          } elseif {$side ne $expected} {
+            set where [expr {$side eq "" ? "off every edge" : "on the $side edge"}]
+            lappend misses "$name is $where, not on the $expected edge"
+          }
+        } elseif {$side ni $targets(pin_sides)} {
           lappend misses "$name is not on the [join $targets(pin_sides) { or }] edge"
         }
         if {$layer ni $targets(pin_layers)} {
@@ -218,9 +320,13 @@ if {[catch {
   # Pins of one edge and layer, in order along the edge
   set misses {}
   set lines [dict create]
+  set vertical {west east}
+  foreach {side line} $faces {
+    if {[lindex $line 0] == [lindex $line 2]} { lappend vertical $side }
+  }
   foreach {name value} [array get place] {
     lassign $value side layer y x
-    set along [expr {$side in {west east} ? $y : $x}]
+    set along [expr {$side in $vertical ? $y : $x}]
     dict lappend lines "$side $layer" [list $along $name]
   }
   set pitch [ord::microns_to_dbu $targets(pin_pitch)]
@@ -238,6 +344,7 @@ if {[catch {
   # Each east pin faces its partner in the east neighbour
   set misses {}
   set pairs 0
+  if {[llength $targets(pin_pairs)] == 0} { set pairs none }
   foreach {east west} $targets(pin_pairs) {
     foreach name [array names place] {
       if {![regexp "^${east}(\\\[\\d+\\\])?\$" $name -> bit]} continue
@@ -258,7 +365,7 @@ if {[catch {
     }
   }
   if {$pairs == 0} { lappend misses "no pin pair found" }
-  verdict "pin pairs" $misses "$pairs pairs"
+  if {$pairs ne "none"} { verdict "pin pairs" $misses "$pairs pairs" }
 
   # --------------------------------------------------------------------------
   # Routing layers
@@ -324,6 +431,7 @@ if {[catch {
     foreach scan_in $targets(scan_in) scan_out $targets(scan_out) {
       set net [[$block findBTerm $scan_in] getNet]
       set length 0
+      set traced($scan_in) {}
       while 1 {
         set loads [scan_loads $net]
         set data [lsearch -all -inline -not -glob $loads *dbBTerm*]
@@ -344,6 +452,7 @@ if {[catch {
           break
         }
         dict set visited [$inst getName] 1
+        lappend traced($scan_in) [$inst getName]
         incr length
         set net [[$inst findITerm Q] getNet]
       }
@@ -359,6 +468,52 @@ if {[catch {
       }
     }
     verdict "scan chains" $misses "$targets(scan_chains) chains, [dict size $visited] flip-flops"
+  }
+
+  # The chains in the database follow the order that stitching wrote, one
+  # line a chain: scan input, scan output, length and instance names.
+  if {$targets(scan_stitched) && [info exists targets(chain_file)]} {
+    set misses {}
+    set path [file join [file dirname $::env(CHECK_DB)] $targets(chain_file)]
+    if {[info exists ::env(CHECK_CHAINS)]} { set path $::env(CHECK_CHAINS) }
+    set listed [dict create]
+    if {![file readable $path]} {
+      lappend misses "$path is missing"
+    } else {
+      set file [open $path]
+      while {[gets $file line] >= 0} {
+        if {[string trim $line] eq ""} continue
+        set names [lassign $line scan_in scan_out count]
+        if {$count != [llength $names]} {
+          lappend misses "the line of $scan_in gives $count flip-flops and names [llength $names]"
+        }
+        dict set listed $scan_in [list $scan_out $names]
+      }
+      close $file
+      if {[dict size $listed] != [llength $targets(scan_in)]} {
+        lappend misses "[file tail $path] holds [dict size $listed] chains, not [llength $targets(scan_in)]"
+      }
+      foreach scan_in $targets(scan_in) scan_out $targets(scan_out) {
+        if {![dict exists $listed $scan_in]} {
+          lappend misses "[file tail $path] has no chain from $scan_in"
+          continue
+        }
+        lassign [dict get $listed $scan_in] listed_out names
+        if {$listed_out ne $scan_out} {
+          lappend misses "[file tail $path] ends the chain from $scan_in at $listed_out, not $scan_out"
+        }
+        set order $traced($scan_in)
+        for {set i 0} {$i < max([llength $order], [llength $names])} {incr i} {
+          if {[lindex $order $i] ne [lindex $names $i]} {
+            set here  [expr {$i < [llength $order] ? [lindex $order $i] : "its end"}]
+            set there [expr {$i < [llength $names] ? [lindex $names $i] : "its end"}]
+            lappend misses "chain from $scan_in has $here as flip-flop [expr {$i + 1}], the file $there"
+            break
+          }
+        }
+      }
+    }
+    verdict "chain file" $misses "[dict size $listed] chains in [file tail $path]"
   }
 
 } message]} {

@@ -50,13 +50,14 @@ output_ns = [0.0, 9.0]
 # Scan ports
 # ----------------------------------------------------------------------------
 
-# In functional mode the scan ports share the west edge with the vector
-# stream and take its budget.
+# In functional mode the scan ports carry no data. They keep 2.5 ns each
+# way, since chain 3 starts on a falling-edge register and chains 10 and 11
+# pass three tile feedthroughs.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 4.2]
-output_ns = [0.0, 4.2]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
 
 # In shift mode each side of the macro gets 40% of the 40 ns period, the
 # share that the candidate stream has of the core period. The longest path

@@ -90,12 +90,13 @@ source [file join [file dirname [info script]] mvpp_ports.sdc]
 # Scan ports, clk
 # ----------------------------------------------------------------------------
 
-# The scan ports share the west edge with the vector stream and take its
-# budget at the core clock.
+# The scan ports carry no data in this mode but stay timed. They get
+# 2.5 ns each way, as the tiles' scan ports do, because chain 3 starts on a
+# falling-edge register and chains 10 and 11 pass three tile feedthroughs.
 set core [at_mean_arrival clk]
 set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
 
-set_input_delay  {*}$core -max 4.2 $scan_inputs
+set_input_delay  {*}$core -max 2.5 $scan_inputs
 set_input_delay  {*}$core -min 0.0 $scan_inputs
-set_output_delay {*}$core -max 4.2 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 2.5 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]

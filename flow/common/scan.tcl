@@ -118,3 +118,56 @@ proc scan_stitch {scan_inputs scan_outputs enable_port cell_patterns stripe_um c
   }
   close $out
 }
+
+# ----------------------------------------------------------------------------
+# Chains from given lists
+# ----------------------------------------------------------------------------
+
+# Orders instances through level stripes of about stripe_um, east in even
+# stripes and west in odd ones, as scan_stitch does for one chain.
+proc scan_serpentine {instances stripe_um} {
+  if {[llength $instances] == 0} {
+    return {}
+  }
+  set stripe [ord::microns_to_dbu $stripe_um]
+  set placed {}
+  foreach inst $instances {
+    set box [$inst getBBox]
+    lappend placed [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
+                               [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set placed [lsort -integer -index 2 $placed]
+  set low  [lindex $placed 0 2]
+  set high [lindex $placed end 2]
+  set stripes [expr {max(2, 2 * round(($high - $low) / (2.0 * $stripe)))}]
+  set pitch [expr {max(1.0, ($high - $low) / double($stripes))}]
+  set keyed {}
+  foreach entry $placed {
+    lassign $entry inst x y
+    set band [expr {min($stripes - 1, int(($y - $low) / $pitch))}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+# Threads instances, in the order given, from scan_input to scan_output
+# with enable_port on every scan enable. The chain is written to the open
+# channel out.
+proc scan_connect {scan_input scan_output enable_port instances out} {
+  set enable [scan_input_net $enable_port]
+  set previous [scan_input_net $scan_input]
+  set names {}
+  foreach inst $instances {
+    [$inst findITerm SCE] connect $enable
+    [$inst findITerm SCD] connect $previous
+    set q [$inst findITerm Q]
+    set previous [$q getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_q"]
+      $q connect $previous
+    }
+    lappend names [$inst getName]
+  }
+  scan_drive_output $scan_output $previous
+  puts $out "$scan_input $scan_output [llength $names] $names"
+}

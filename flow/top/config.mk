@@ -81,6 +81,7 @@ export POST_PDN_TCL       = $(TOP_FLOW)/notch.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.62
+export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/place_post.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN     = 0.05

@@ -64,7 +64,7 @@ utl::info FLW 66 "$split tree buffers added for the fanout limit"
 # Tile insertion from the views
 # ----------------------------------------------------------------------------
 
-proc ::balance::insertion {corner} {
+proc ::balance::insertion_range {corner} {
   set view ""
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
     if {[string match *mvpp_tile* [file tail $lib]]} {
@@ -85,7 +85,12 @@ proc ::balance::insertion {corner} {
     }
     lappend times $time
   }
-  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0 * 1e-9}]
+  return $times
+}
+
+proc ::balance::insertion {corner} {
+  lassign [::balance::insertion_range $corner] low high
+  return [expr {($low + $high) / 2.0 * 1e-9}]
 }
 
 # ----------------------------------------------------------------------------
@@ -232,6 +237,57 @@ while {$chain < 60} {
   set step [expr {[dict get $result slow top] - $previous}]
 }
 ::balance::report "after $chain delay buffers at the root" $result
+
+# ----------------------------------------------------------------------------
+# Tile clock roots
+# ----------------------------------------------------------------------------
+
+# A crossing of the routed tile is faster than a top stage of the same wire
+# and buffer, so the tile roots come earlier the more tiles their line
+# crosses (tile 3 about 0.2 ns ahead of tile 0 at the slow corner). The
+# window for a common root time follows from the skew limit across both
+# levels: the tile's latest register may lead the top's earliest by at
+# most the limit, and the top's latest the tile's earliest. Each line gets
+# buffers at its tile 0 pin that bring its root to the middle of the window.
+set skew_limit 0.7e-9
+lassign [::balance::insertion_range slow] view_min view_max
+set top_min [dict get $result slow top_min]
+set top_max [dict get $result slow top_max]
+set window_low  [expr {$top_max - $view_min * 1e-9 - $skew_limit}]
+set window_high [expr {$top_min - $view_max * 1e-9 + $skew_limit}]
+set root_target [expr {($window_low + $window_high) / 2.0}]
+utl::info FLW 67 [format "tile roots: window %.3f to %.3f ns at the slow corner, target %.3f ns" \
+  [expr {$window_low * 1e9}] [expr {$window_high * 1e9}] [expr {$root_target * 1e9}]]
+
+# The tile's clock pin is a heavy load for the small delay buffer (0.17 to
+# 0.40 ns a buffer), so the lines take the repeaters' own sg13g2_buf_8.
+set line_master [[ord::get_db] findMaster sg13g2_buf_8]
+set tile0 [$::balance::block findInst u_tile0]
+for {set k 0} {$k < 4} {incr k} {
+  set line_pin [$tile0 findITerm "west_clock\[$k\]"]
+  set root_pin "u_tile$k/west_clock\[0\]"
+  set root_step 0.08e-9
+  for {set added 0} {$added < 12} {incr added} {
+    set before [dict get [::balance::at_pin $root_pin] slow]
+    if {$root_target - $before <= $root_step / 2.0} {
+      break
+    }
+    set line_net [$line_pin getNet]
+    $line_net setDoNotTouch 0
+    set buffer [::balance::add_delay $line_pin $line_master "clock_line${k}_delay$added"]
+    $line_net setDoNotTouch 1
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm X] getNet] setDoNotTouch 1
+    lappend delays $buffer
+    estimate_parasitics -placement
+    set root_step [expr {[dict get [::balance::at_pin $root_pin] slow] - $before}]
+  }
+  utl::info FLW 68 [format "clock line %d: %d delay buffers, root %.3f ns slow, %.3f ns fast" $k $added \
+    [expr {[dict get [::balance::at_pin $root_pin] slow] * 1e9}] \
+    [expr {[dict get [::balance::at_pin $root_pin] fast] * 1e9}]]
+}
+set result [::balance::measure]
+::balance::report "after the line delays" $result
 
 # ----------------------------------------------------------------------------
 # SRAM clocks

@@ -45,6 +45,21 @@ proc ::top::obstruction {layers x1 y1 x2 y2} {
 }
 
 # ----------------------------------------------------------------------------
+# Scan cells
+# ----------------------------------------------------------------------------
+
+# Flip-flops become scan flip-flops ahead of the grid, since scan_replace
+# fails on this kit once the grid exists. place_post.tcl stitches them.
+scan_replace
+set plain 0
+foreach inst [$::top::block getInsts] {
+  if {[string match sg13g2_df* [[$inst getMaster] getName]]} { incr plain }
+}
+if {$plain > 0} {
+  utl::error FLW 1 "$plain flip-flops are left without scan"
+}
+
+# ----------------------------------------------------------------------------
 # Tie cells
 # ----------------------------------------------------------------------------
 
@@ -276,6 +291,19 @@ foreach x [lrange $tile_x 1 end] {
   ::top::obstruction {Metal1 Metal2 Metal4 Metal5} [expr {$x - $channel}] $tile_y $x $tile_top
 }
 ::top::obstruction {Metal1 Metal2 Metal4 Metal5} [expr {$strip_x - $channel}] $tile_y $strip_x $tile_top
+
+# The SRAMs leave gaps of about 3.3 um on Metal4 between their supply pins
+# and obstructions, which the global router counts as tracks. The detailed
+# router could not use them beside the pins and the grid's vias: the first
+# routed top kept 75 Metal4 shorts to VDD and VSS there after 15 passes.
+# Metal4 is closed over every SRAM, so vertical traffic takes the channels.
+foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+  foreach inst [::top::instances_of $master] {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $::top::block [$::top::tech findLayer Metal4] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Pins

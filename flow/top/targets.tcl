@@ -19,6 +19,12 @@ set targets(keepouts)         {{notch 2280.96 811.44 5256.00 1622.88}}
 # Facing SRAM pairs: the lower macro is mirrored so that both rows of pins
 # meet in the channel between them.
 set targets(macro_orients)    {R0 MX}
+set targets(macro_counts) {
+  mvpp_tile                        4
+  RM_IHPSG13_1P_512x64_c2_bm_bist  8
+  RM_IHPSG13_1P_256x48_c2_bm_bist  4
+  RM_IHPSG13_1P_256x32_c2_bm_bist  1
+}
 set targets(macro_orient_of) {
   u_tile*                   R0
   u_bank_a*/u_macro         MX
@@ -70,7 +76,10 @@ set targets(routing_layers)   {Metal2 Metal5}
 set targets(scan_cells)       {sg13g2_sdfrbpq_* sg13g2_sdfrbp_* sg13g2_sdfbbp_*}
 set targets(plain_flops)      {sg13g2_dfrbpq_* sg13g2_dfrbp_*}
 set targets(scan_chains)      4
-set targets(scan_stitched)    0
+set targets(scan_stitched)    1
 set targets(scan_enable)      scan_en
 set targets(scan_in)          {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set targets(scan_out)         {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+
+# Stitching writes the chain order beside the placed database.
+set targets(chain_file)       mvpp.chains

@@ -66,7 +66,7 @@ foreach pin [$tile3 getITerms] {
 
   set name "[$tile3 getName]_tie_[string trim [regsub -all {\W+} $port _] _]"
   set tie [odb::dbInst_create $block $tie_master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $pin disconnect
   $pin connect $net
   [$tie findITerm $tie_port] connect $net
