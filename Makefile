@@ -68,7 +68,7 @@ signoff:
 	$(SIGNOFF) run $(TILE_CONFIG)
 	$(MAKE) top-finish
 	$(SIGNOFF) run $(TOP_CONFIG)
-	$(MAKE) xcheck xcheck-selftest scan-shift scan-shift-selftest scan-shift-top \
+	$(MAKE) xcheck xcheck-selftest scan-shift scan-shift-selftest scan-shift-top scan-shift-top-selftest \
 	  tile-check-floorplan check-floorplan-selftest top-check-floorplan \
 	  top-check-floorplan-selftest top-crossings top-crossings-selftest \
 	  flat-timing flat-timing-selftest

@@ -42,23 +42,33 @@ def run(command, log, timeout=600):
 
 # Fill and other cells without signal pins are left out. A net that has the
 # name of a cell makes the netlist illegal for every Verilog reader, so it is
-# renamed in this session, and the count is reported.
+# renamed in this session, and the count is reported. A net that has the
+# name of a port but is not on it is joined to the port by every netlist
+# written from the database, so it is renamed too and counted as a fault.
 WRITE_NETLIST = """read_db {DATABASE}
 set block [ord::get_db_block]
 foreach inst [$block getInsts] { set cell_names([$inst getName]) 1 }
 set renamed {}
+set detached {}
 foreach net [$block getNets] {
   set name [$net getName]
+  set port [$block findBTerm $name]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    lappend detached $name
+  } elseif {![info exists cell_names($name)]} {
+    continue
+  }
+  set new_name ${name}_net
+  while {[$block findNet $new_name] ne "NULL" || [info exists cell_names($new_name)]} {
+    append new_name _
+  }
+  $net rename $new_name
   if {[info exists cell_names($name)]} {
-    set new_name ${name}_net
-    while {[$block findNet $new_name] ne "NULL" || [info exists cell_names($new_name)]} {
-      append new_name _
-    }
-    $net rename $new_name
     lappend renamed $name
   }
 }
 puts "renamed [llength $renamed] nets: [lrange $renamed 0 3]"
+puts "detached [llength $detached] nets: $detached"
 
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
@@ -90,6 +100,14 @@ def write_netlist(database, netlist, work):
     if renamed.group(1) != "0":
         print(f"note: {renamed.group(1)} nets had the names of cells and were renamed, "
               f"first {renamed.group(2)}")
+    detached = re.search(r"^detached (\d+) nets: (.*)$", open(f"{work}/write_netlist.log").read(), re.M)
+    if detached is None:
+        raise CheckError(f"no count of detached nets in {work}/write_netlist.log")
+    faults = []
+    for name in tcl_words(detached.group(2)):
+        faults.append(f"net {name} has the name of port {name} but is not on it, so a Verilog "
+                      f"netlist from the database joins them (renamed for this run)")
+    return faults
 
 
 # ----------------------------------------------------------------------------
@@ -258,11 +276,8 @@ def tcl_words(line):
     return words
 
 
-# Order and lengths stated by the flow's stitching, one chain a line as a
-# Tcl list: scan input, scan output, length, member names
-def compare_flow_chains(chains, path):
-    faults, stitched = [], set()
-    by_input = {chain["in"]: chain for chain in chains}
+def read_flow_chains(path):
+    lines, faults = [], []
     for line in open(path):
         fields = tcl_words(line)
         if not fields:
@@ -271,8 +286,19 @@ def compare_flow_chains(chains, path):
             faults.append(f"{path}: unreadable line starting {' '.join(fields[:3])}")
             continue
         # The database escapes brackets inside instance names
-        scan_in, scan_out = fields[0], fields[1]
         members = [re.sub(r"\\(.)", r"\1", name) for name in fields[3:]]
+        lines.append((fields[0], fields[1], members))
+    return lines, faults
+
+
+# Order and lengths stated by the flow's stitching, one chain a line as a
+# Tcl list: scan input, scan output, length, member names. A chain that
+# runs through one instance of a hardened block is held to the order that
+# the block's own flow stitched.
+def compare_flow_chains(chains, path, block_paths):
+    stitched, faults = read_flow_chains(path)
+    by_input = {chain["in"]: chain for chain in chains}
+    for scan_in, scan_out, members in stitched:
         chain = by_input.get(scan_in)
         if chain is None:
             faults.append(f"{scan_in}: stitched by the flow, no chain in the netlist")
@@ -281,10 +307,26 @@ def compare_flow_chains(chains, path):
                           f"the netlist has {chain['length']} to {chain['out']}")
         elif chain["members"] != members:
             faults.append(f"{scan_in}: the netlist's order differs from the flow's")
-        stitched.add(scan_in)
+        else:
+            chain["source"] = "flow"
+
+    block_chains = {}
+    for block_path in block_paths:
+        lines, block_faults = read_flow_chains(block_path)
+        faults += block_faults
+        for scan_in, _, members in lines:
+            block_chains[tuple(members)] = scan_in
+    stitched_inputs = {scan_in for scan_in, _, _ in stitched}
     for chain in chains:
-        if chain["length"] > 0 and chain["in"] not in stitched:
-            faults.append(f"{chain['in']}: a chain in the netlist that the flow did not stitch")
+        if chain["length"] == 0 or chain["in"] in stitched_inputs:
+            continue
+        instance = chain["members"][0].split(".", 1)[0]
+        inner = tuple(name[len(instance) + 1:] for name in chain["members"]
+                      if name.startswith(instance + "."))
+        if len(inner) == chain["length"] and inner in block_chains:
+            chain["source"] = f"{instance} {block_chains[inner]}"
+        else:
+            faults.append(f"{chain['in']}: a chain in the netlist that no flow stitched in this order")
     return faults
 
 
@@ -374,8 +416,9 @@ def simulate(netlists, models, macro_models, work, chains):
     run(["vvp", "-n", binary], log)
     text = open(log).read()
     results = re.findall(r"^chain .*$", text, re.M)
-    if len(results) != len(chains):
-        raise CheckError(f"the bench reported {len(results)} of {len(chains)} chains, see {log}")
+    reports = [line for line in results if re.match(r"chain \S+ -> \S+ length \d+: ", line)]
+    if len(reports) != len(chains):
+        raise CheckError(f"the bench reported {len(reports)} of {len(chains)} chains, see {log}")
     verdicts = re.findall(r"^SCAN SHIFT (PASS|FAIL)$", text, re.M)
     if len(verdicts) != 1:
         raise CheckError(f"the bench gave no verdict, see {log}")
@@ -407,6 +450,8 @@ def main():
     parser.add_argument("--scan-in", default=r"scan_in$")
     parser.add_argument("--scan-out", default=r"scan_out$")
     parser.add_argument("--flow-chains", help="chain order written by the flow's stitching")
+    parser.add_argument("--submodule-chains", action="append", default=[],
+                        help="chain order that a hardened block's own flow wrote")
     args = parser.parse_args()
 
     start = time.time()
@@ -426,19 +471,22 @@ def main():
     for tool in ["yosys", "iverilog", "vvp"] + (["openroad"] if args.database else []):
         if shutil.which(tool) is None:
             raise CheckError(f"missing tool {tool}")
+    if args.submodule_chains and not args.flow_chains:
+        raise CheckError("--submodule-chains needs --flow-chains")
     inputs = [args.database or args.netlist, args.liberty, BENCH] + OWN_MODELS + \
              args.submodule + args.macro_model + args.macro_liberty + \
-             ([args.flow_chains] if args.flow_chains else [])
+             ([args.flow_chains] if args.flow_chains else []) + args.submodule_chains
     for path in inputs:
         if not os.path.isfile(path):
             raise CheckError(f"missing file {path}")
 
     if args.database:
         netlist = os.path.join(work, f"{args.top}.v")
-        write_netlist(os.path.abspath(args.database), netlist, work)
+        netlist_faults = write_netlist(os.path.abspath(args.database), netlist, work)
         print(f"netlist: {os.path.relpath(netlist, PROJECT)} from {args.database}")
     else:
         netlist = os.path.abspath(args.netlist)
+        netlist_faults = []
         print(f"netlist: {args.netlist}")
     netlists = [os.path.abspath(path) for path in args.submodule] + [netlist]
     macro_models = [os.path.abspath(path) for path in args.macro_model]
@@ -454,6 +502,7 @@ def main():
         raise CheckError(f"no simulation model for {' '.join(sorted(unmodelled))}")
 
     chains, faults, scan_cells, unused = trace_chains(module, args.scan_in, args.scan_out)
+    faults = netlist_faults + faults
     plain = sorted(name for name, cell in module["cells"].items() if cell["type"] in plain_flops)
     if plain:
         faults.append(f"{len(plain)} flip-flops have no scan, first {' '.join(plain[:4])}")
@@ -461,16 +510,16 @@ def main():
         if args.database and os.path.getmtime(args.flow_chains) > os.path.getmtime(args.database):
             faults.append(f"{args.flow_chains} is newer than the database, so the flow has "
                           f"stitched again since")
-        faults += compare_flow_chains(chains, args.flow_chains)
+        faults += compare_flow_chains(chains, args.flow_chains, args.submodule_chains)
     with open(os.path.join(work, "chains.txt"), "w") as out:
         for chain in chains:
             out.write(f"{chain['in']} {chain['out']} {chain['length']} {' '.join(chain['members'])}\n")
 
     print(f"{scan_cells} scan cells, {len(chains)} chains from the scan ports")
-    print(f"{'scan input':<20} {'scan output':<20} {'length':>6}")
+    print(f"{'scan input':<20} {'scan output':<20} {'length':>6}  stitched by")
     for chain in chains:
-        print(f"{chain['in']:<20} {chain['out']:<20} {chain['length']:>6}"
-              f"{'  inverting' if chain['inverted'] else ''}")
+        print(f"{chain['in']:<20} {chain['out']:<20} {chain['length']:>6}  "
+              f"{chain.get('source', '-'):<28}{'inverting' if chain['inverted'] else ''}")
     if unused:
         print(f"scan outputs on no chain: {' '.join(unused)}")
     for fault in faults:

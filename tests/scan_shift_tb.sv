@@ -18,7 +18,8 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in;
   wire  [CHAINS-1:0] scan_out;
 
-  logic [CHAINS-1:0] sent [CYCLES];
+  logic [CHAINS-1:0] sent     [CYCLES];
+  logic [CHAINS-1:0] received [CYCLES];
   logic [30:0]       lfsr [CHAINS];
   int                checked    [CHAINS];
   int                mismatches [CHAINS];
@@ -27,6 +28,8 @@ module scan_shift_tb;
 
   int                length;
   int                failed;
+  int                shift;
+  int                wrong;
   logic              expected;
   logic              feedback;
 
@@ -60,6 +63,7 @@ module scan_shift_tb;
 
       // Outputs just ahead of the rising edge
       #(PERIOD / 2 - 10.0);
+      received[cycle] = scan_out;
       for (int chain = 0; chain < CHAINS; chain++) begin
         length = chain_length(chain);
         if (cycle >= length) begin
@@ -92,6 +96,17 @@ module scan_shift_tb;
         $display("chain %0s length %0d: %0d of %0d bits wrong, %0d unknown, first at cycle %0d",
                  chain_name(chain), chain_length(chain), mismatches[chain], checked[chain],
                  unknown[chain], first_bad[chain]);
+
+        // A chain that loses or repeats a bit still shifts, at another length
+        length = chain_length(chain);
+        for (shift = (length > 8 ? length - 8 : 1); shift <= length + 8; shift++) begin
+          wrong = 0;
+          for (int cycle = LONGEST + 8; cycle < CYCLES; cycle++)
+            if (received[cycle][chain] !== (sent[cycle - shift][chain] ^ chain_inverted(chain)))
+              wrong++;
+          if (wrong == 0 && shift != length)
+            $display("chain %0s shifts as %0d cells", chain_name(chain), shift);
+        end
       end
     end
 

@@ -50,6 +50,10 @@ proc scan_drive_output {port net} {
   if {[llength [$load_net getITerms]] == 1 && [llength [$load_net getBTerms]] == 0} {
     odb::dbInst_destroy $cell
     odb::dbNet_destroy $load_net
+  } elseif {[$load_net getName] eq $port} {
+    # A shared tie keeps its other loads. Its net must not keep the port's
+    # name, or a written netlist ties the chain output to the constant.
+    $load_net rename "${port}_tie"
   }
 }
 
