@@ -65,6 +65,11 @@ tile-abstract:
 	done
 	test -s $(TILE_VIEWS)/mvpp_tile.lef
 	cp $(TILE_RESULTS)/mvpp_tile.pins $(TILE_VIEWS)/mvpp_tile.pins
+	if [ -s $(TILE_RESULTS)/6_final.gds ]; then \
+	  cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/mvpp_tile.gds; \
+	else \
+	  rm -f $(TILE_VIEWS)/mvpp_tile.gds; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Checks before routing

@@ -113,7 +113,7 @@ export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_layers.tcl
 
 # The layer settings are kept in the database from the floorplan on; they
 # are read again before global routing so that a change reaches the router.
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_pre.tcl
 
 # After the tree and hold repair, 30 rounds left one edge at an SRAM's pin
 # row over capacity; the placed database cleared in 50.

@@ -333,5 +333,9 @@ foreach inst $delays {
 estimate_parasitics -placement
 repair_design -cap_margin 10 -slew_margin 10
 
+# Global routing moved the clock arrivals enough to leave 142 hold misses
+# down to -0.22 ns, whose repair there took half an hour. The tree's repair
+# keeps a wider hold margin instead; later stages keep the flow's own.
+set ::env(HOLD_SLACK_MARGIN) 0.15
 source $::env(FLOW_COMMON)/cts_post.tcl
 ::balance::report "after repair" [::balance::measure]

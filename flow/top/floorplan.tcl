@@ -119,12 +119,14 @@ set strip_x [expr {[lindex $tile_x 3] + $tile_width + $channel}]
 # Facing pairs: the lower macro is mirrored (MX) so that its pins face up,
 # the upper one stands upright (R0), and their pins meet in one channel of
 # standard cells. A stripe's two candidate banks form one pair.
-# The vector memory channels carry the feeders' and the streamer's traffic
-# as well as the pins of both macros, so they are as wide as the bank pair
-# channels.
+# The vector memory channel carries the feeders' and the streamer's traffic
+# as well as the pins of both macros. At 90.72 um, as wide as a bank pair's,
+# the global router sent 49 of its nets on detours of 3 to 8 times their
+# length, up to 4.9 mm, so it takes 40 um from the gaps between the rows.
 set margin         10.08
 set pair_channel   90.72
-set vector_channel 90.72
+set vector_channel 131.04
+set row_gap        80.64
 
 proc ::top::place_pair {lower upper x y channel} {
   set height [::top::microns [[$lower getMaster] getHeight]]
@@ -159,8 +161,10 @@ if {[dict size $banks] != 4 || [dict size $vectors] != 4 || [llength $boundary] 
 set bank_width     [::top::microns [[[lindex [dict get $banks 0] 0] getMaster] getWidth]]
 set vector_width   [::top::microns [[[lindex [dict get $vectors 0] 0] getMaster] getWidth]]
 set boundary_width [::top::microns [[[lindex $boundary 0] getMaster] getWidth]]
-set gap            20.16
-set vector_gap     40.32
+# The gaps beside the vector memories are the only way north out of their
+# channel below Metal5, since the macros close Metal1 to Metal4.
+set gap            40.32
+set vector_gap     80.64
 
 # South end, beside tile 0: the boundary memory, then vector memories 0 and 1
 # and 2 and 3 as two pairs. East of them the feeders drive the lanes into
@@ -179,13 +183,13 @@ set x [::top::snap [expr {$x + $vector_width + $vector_gap}] 0.48]
 # pairs' channel traffic, so that it does not run through the east pairs'
 # channels; the loader and the sequencer fill the column east of them.
 set middle_width 260.16
-set bank_y [::top::snap [expr {$vector_top + 100.0}] 0.42]
+set bank_y [::top::snap [expr {$vector_top + $row_gap}] 0.42]
 foreach {stripe column} {0 0 1 1 2 0 3 1} {
   set pair [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [dict get $banks $stripe]]
   set x [::top::snap [expr {$margin + $column * ($bank_width + $middle_width)}] 0.48]
   set top [::top::place_pair [lindex $pair 0] [lindex $pair 1] $x $bank_y $pair_channel]
   if {$column == 1} {
-    set bank_y [::top::snap [expr {$top + 100.0}] 0.42]
+    set bank_y [::top::snap [expr {$top + $row_gap}] 0.42]
   }
 }
 if {$top > $die_height - 100.0} {
