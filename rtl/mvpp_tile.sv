@@ -64,6 +64,13 @@ module mvpp_tile
 
   assign clock = west_clock[0];
 
+  // Simulation starts registers at random values, and a reset that is low
+  // from time zero gives no falling edge, so a tile east of another can take
+  // a clock edge before its reset arrives. The checks wait for a reset.
+  bit                                 reset_seen = 1'b0;
+
+  always @(negedge reset_n) reset_seen <= 1'b1;
+
   // ---------------------------------------------------------------------------
   // Edge registers and feedthroughs
   // ---------------------------------------------------------------------------
@@ -140,8 +147,9 @@ module mvpp_tile
         busy_q  <= 1'b0;
         phase_q <= 2'd0;
       end else begin
-        assert (!(word_first && busy_q))
-          else $error("block word 0 within four cycles of the previous block");
+        if (reset_seen)
+          assert (!(word_first && busy_q))
+            else $error("block word 0 within four cycles of the previous block");
         if (word_first) begin
           busy_q  <= 1'b1;
           phase_q <= 2'd1;
@@ -188,8 +196,9 @@ module mvpp_tile
       word_first_q <= 1'b0;
     end else begin
       word_first_q <= word_first;
-      assert (word_first_q == (lane.word_valid && lane.word_second))
-        else $error("block word 1 not in the cycle after word 0");
+      if (reset_seen)
+        assert (word_first_q == (lane.word_valid && lane.word_second))
+          else $error("block word 1 not in the cycle after word 0");
     end
   end
 

@@ -168,6 +168,11 @@ module mvpp_tile_select
   assign west_winner_valid = winner_valid & tag.column_first;
   assign east_winner_valid = winner_valid & tag.column_last;
 
+  // The check below waits for a reset, as in mvpp_tile
+  bit reset_seen = 1'b0;
+
+  always @(negedge reset_n) reset_seen <= 1'b1;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       return_valid_q <= 1'b0;
@@ -177,8 +182,9 @@ module mvpp_tile_select
       return_valid_q <= winner_valid;
       west_valid_q   <= west_winner_valid;
       east_valid_q   <= east_winner_valid;
-      assert (score_valid == {EVALUATORS{score_valid[0]}})
-        else $error("evaluators out of step");
+      if (reset_seen)
+        assert (score_valid == {EVALUATORS{score_valid[0]}})
+          else $error("evaluators out of step");
     end
   end
 

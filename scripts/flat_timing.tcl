@@ -484,6 +484,11 @@ dict for {pin corners} [dict get $arrivals clk] {
   lappend all [list $time [get_full_name $pin]]
 }
 set all [lsort -real -index 0 $all]
+set listing [open [file join $work $corner arrivals.txt] w]
+foreach entry $all {
+  puts $listing [format "%.4f %s" [expr {[lindex $entry 0] * 1e9}] [lindex $entry 1]]
+}
+close $listing
 lassign [lindex $all 0] earliest earliest_pin
 lassign [lindex $all end] latest latest_pin
 set skew [expr {$latest - $earliest}]

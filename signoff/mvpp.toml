@@ -102,12 +102,6 @@ modes  = ["func"]
 reason = "asserted asynchronously and released through a two-stage mvpp_sync in its own domain"
 
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "presetn"]
-modes  = ["shift"]
-reason = "scan_mode takes every reset from its port, past the synchronizers, and the tester holds both released while the chains shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs/request", "u_regs/acknowledge"]
 reason = "request and acknowledge of the four-phase configuration handshake, each taken into the other domain by mvpp_sync"

@@ -98,5 +98,10 @@ set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
 
 set_input_delay  {*}$core -max 2.5 $scan_inputs
 set_input_delay  {*}$core -min 0.0 $scan_inputs
-set_output_delay {*}$core -max 2.5 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 2.5 [get_ports {scan_out[0] scan_out[1] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+
+# Chain 2 ends on the pclk registers, so its output is timed against pclk.
+set apb [at_mean_arrival pclk]
+set_output_delay {*}$apb -max 2.5 [get_ports {scan_out[2]}]
+set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[2]}]

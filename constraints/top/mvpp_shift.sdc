@@ -64,5 +64,21 @@ set shift [at_mean_arrival clk]
 
 set_input_delay  {*}$shift -max 16.0 [get_ports {scan_in[*]}]
 set_input_delay  {*}$shift -min 0.0  [get_ports {scan_in[*]}]
-set_output_delay {*}$shift -max 16.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$shift -min 0.0  [get_ports {scan_out[*]}]
+set_output_delay {*}$shift -max 16.0 [get_ports {scan_out[0] scan_out[1] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set_output_delay {*}$shift -min 0.0  [get_ports {scan_out[0] scan_out[1] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+
+# Chain 2 ends on the pclk registers, so its output is timed against pclk.
+set apb_shift [at_mean_arrival pclk]
+set_output_delay {*}$apb_shift -max 16.0 [get_ports {scan_out[2]}]
+set_output_delay {*}$apb_shift -min 0.0  [get_ports {scan_out[2]}]
+
+# ----------------------------------------------------------------------------
+# Functional paths between the clocks
+# ----------------------------------------------------------------------------
+
+# While the chains shift, every flip-flop takes its scan input, and no chain
+# passes from a pclk register to a clk register (chain 2 crosses once, from
+# clk to pclk). Paths from pclk to clk are functional crossings through the
+# synchronizers and carry nothing in this mode; with both clocks from one
+# source their hold would count the 2 ns between the two trees' insertion.
+set_false_path -from [get_clocks pclk] -to [get_clocks clk]

@@ -84,7 +84,14 @@ export PLACE_DENSITY          = 0.62
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/place_post.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export SETUP_SLACK_MARGIN     = 0.05
+export SETUP_SLACK_MARGIN     = 0.15
+export HOLD_SLACK_MARGIN      = 0.10
+
+# The first routed top kept 37 pins over the 300 fF limit and 19 over the
+# slew limit on long lane and streamer nets, which global routing repaired
+# to the limit and detailed routing lengthened.
+export CAP_MARGIN             = 20
+export SLEW_MARGIN            = 20
 export TNS_END_PERCENT        = 100
 export SKIP_REPORT_METRICS    = 1
 
@@ -99,7 +106,8 @@ export SKIP_REPORT_METRICS    = 1
 export PRE_CTS_TCL  = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets \
-                      -sink_clustering_size 8 -distance_between_buffers 100 \
+                      -sink_clustering_size 8 -sink_clustering_max_diameter 40 \
+                      -distance_between_buffers 100 \
                       -buf_list {sg13g2_buf_4 sg13g2_buf_8}
 
 # ----------------------------------------------------------------------------
@@ -118,6 +126,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_pre.tcl
 # After the tree and hold repair, 30 rounds left one edge at an SRAM's pin
 # row over capacity; the placed database cleared in 50.
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
+
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_post.tcl
 
 # Decap cells break the kit's Metal1 spacing rule (M1.b); fill only.
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2

@@ -242,36 +242,22 @@ while {$chain < 60} {
 # Tile clock roots
 # ----------------------------------------------------------------------------
 
-# A crossing of the routed tile is faster than a top stage of the same wire
-# and buffer, so the tile roots come earlier the more tiles their line
-# crosses (tile 3 about 0.2 ns ahead of tile 0 at the slow corner). The
-# window for a common root time follows from the skew limit across both
-# levels: the tile's latest register may lead the top's earliest by at
-# most the limit, and the top's latest the tile's earliest. Each line gets
-# buffers at its tile 0 pin that bring its root to the middle of the window.
-set skew_limit 0.7e-9
-lassign [::balance::insertion_range slow] view_min view_max
-set top_min [dict get $result slow top_min]
-set top_max [dict get $result slow top_max]
-set window_low  [expr {$top_max - $view_min * 1e-9 - $skew_limit}]
-set window_high [expr {$top_min - $view_max * 1e-9 + $skew_limit}]
-set root_target [expr {($window_low + $window_high) / 2.0}]
-utl::info FLW 67 [format "tile roots: window %.3f to %.3f ns at the slow corner, target %.3f ns" \
-  [expr {$window_low * 1e9}] [expr {$window_high * 1e9}] [expr {$root_target * 1e9}]]
-
-# The tile's clock pin is a heavy load for the small delay buffer (0.17 to
-# 0.40 ns a buffer), so the lines take the repeaters' own sg13g2_buf_8.
+# The tile roots must see one edge. Placement parasitics misjudge the lines
+# in both directions: here tile 3's root came 0.21 ns ahead of tile 0's,
+# while flat timing of the routed top, with the tiles' netlists and both
+# levels' sign-off parasitics, found a tile crossing about 0.11 ns slower
+# than a top stage. With 3, 3, 3 and 4 buffers the routed roots of tiles 1
+# to 3 followed tile 0's by 0.11, 0.18 and 0.33 ns, at about 0.11 ns a
+# buffer. Counts of 3, 2, 1 and 1 level them to within 0.04 ns, and one
+# more on every line moves the tiles 0.11 ns later, toward the top's
+# registers, which the routed tree spreads later than the tiles'.
+set line_delays {4 3 2 2}
 set line_master [[ord::get_db] findMaster sg13g2_buf_8]
 set tile0 [$::balance::block findInst u_tile0]
 for {set k 0} {$k < 4} {incr k} {
   set line_pin [$tile0 findITerm "west_clock\[$k\]"]
   set root_pin "u_tile$k/west_clock\[0\]"
-  set root_step 0.08e-9
-  for {set added 0} {$added < 12} {incr added} {
-    set before [dict get [::balance::at_pin $root_pin] slow]
-    if {$root_target - $before <= $root_step / 2.0} {
-      break
-    }
+  for {set added 0} {$added < [lindex $line_delays $k]} {incr added} {
     set line_net [$line_pin getNet]
     $line_net setDoNotTouch 0
     set buffer [::balance::add_delay $line_pin $line_master "clock_line${k}_delay$added"]
@@ -279,9 +265,8 @@ for {set k 0} {$k < 4} {incr k} {
     $buffer setDoNotTouch 1
     [[$buffer findITerm X] getNet] setDoNotTouch 1
     lappend delays $buffer
-    estimate_parasitics -placement
-    set root_step [expr {[dict get [::balance::at_pin $root_pin] slow] - $before}]
   }
+  estimate_parasitics -placement
   utl::info FLW 68 [format "clock line %d: %d delay buffers, root %.3f ns slow, %.3f ns fast" $k $added \
     [expr {[dict get [::balance::at_pin $root_pin] slow] * 1e9}] \
     [expr {[dict get [::balance::at_pin $root_pin] fast] * 1e9}]]
@@ -325,6 +310,69 @@ foreach inst $delays {
 }
 
 # ----------------------------------------------------------------------------
+# Leaves on global-route parasitics
+# ----------------------------------------------------------------------------
+
+# Routed, the first scanned top spread its registers over 0.89 ns at the
+# slow corner against 0.55 ns on placement parasitics. The SRAMs close
+# Metal1 to Metal4, so clock wires that cross them detour, which the tree
+# builder does not see. A global route of the tree gives each leaf buffer
+# its arrival with the detours, and every leaf whose registers come more
+# than 0.4 ns ahead of the late end (the 98th percentile) gets delay
+# buffers ahead of it.
+source $::env(TOP_FLOW)/fastroute.tcl
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+
+proc ::balance::leaf_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+lassign [::clock_arrival::measure clk] name pins means
+set leaves {}
+set times {}
+dict for {pin corners} $pins {
+  set time [dict get $corners slow]
+  lappend times $time
+  set leaf [::balance::leaf_of $pin]
+  if {$leaf ne "" && [string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+    dict lappend leaves $leaf $time
+  }
+}
+set times [lsort -real $times]
+set late [lindex $times [expr {int(0.98 * ([llength $times] - 1))}]]
+set leaf_target [expr {$late - 0.4e-9}]
+set leaf_step 0.1e-9
+set leaf_buffers 0
+set leaves_moved 0
+dict for {leaf arrivals} $leaves {
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set count [expr {min(6, int(round(($leaf_target - $mean) / $leaf_step)))}]
+  for {set i 0} {$i < $count} {incr i} {
+    lappend delays [::balance::add_delay [$leaf findITerm A] $delay_master "clock_leaf_delay$leaf_buffers"]
+    incr leaf_buffers
+  }
+  if {$count > 0} { incr leaves_moved }
+}
+utl::info FLW 69 [format "leaves: late end %.3f ns, target %.3f ns, %d buffers ahead of %d of %d leaves" \
+  [expr {$late * 1e9}] [expr {$leaf_target * 1e9}] $leaf_buffers $leaves_moved [dict size $leaves]]
+detailed_placement
+foreach inst $delays {
+  $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
@@ -339,3 +387,22 @@ repair_design -cap_margin 10 -slew_margin 10
 set ::env(HOLD_SLACK_MARGIN) 0.15
 source $::env(FLOW_COMMON)/cts_post.tcl
 ::balance::report "after repair" [::balance::measure]
+
+# ----------------------------------------------------------------------------
+# Supply pins of fixed cells
+# ----------------------------------------------------------------------------
+
+# global_connect passes over do-not-touch cells, which left the line
+# repeaters and delays without supply connections in the first routed top.
+set fixed {}
+foreach inst [$::balance::block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend fixed $inst
+  }
+}
+global_connect
+foreach inst $fixed {
+  $inst setDoNotTouch 1
+}
+utl::info FLW 72 "[llength $fixed] do-not-touch cells joined to the supplies"

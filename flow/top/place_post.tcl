@@ -129,3 +129,48 @@ scan_connect [lindex $targets(scan_in) 3] [lindex $targets(scan_out) 3] \
   $targets(scan_enable) $order $out
 utl::info FLW 65 "chain 3: [llength $order] flip-flops"
 close $out
+
+# ----------------------------------------------------------------------------
+# Port buffers of the chains
+# ----------------------------------------------------------------------------
+
+# The stitching joins scan ports straight to flip-flops, past the buffers
+# that the floorplan gave every other port. Each gets a buffer beside its
+# pin.
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+
+proc ::scan::beside_pin {bterm core} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {max([$core xMin] + 2000, min([$core xMax] - 4000, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+set added 0
+foreach port $targets(scan_in) {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+  }
+  if {$buffered || [llength [$net getITerms]] == 0} continue
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+    -location [::scan::beside_pin $bterm $core] -buffer_name port_input -net_name port_input_net
+  incr added
+}
+foreach port $targets(scan_out) {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || [string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_ports $port] \
+    -location [::scan::beside_pin $bterm $core] -buffer_name port_output -net_name port_output_net
+  incr added
+}
+utl::info FLW 67 "$added scan port buffers added"
