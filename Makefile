@@ -67,6 +67,7 @@ signoff:
 	$(MAKE) tile-abstract TILE_VIEW_SOURCE=6_final
 	$(SIGNOFF) run $(TILE_CONFIG)
 	$(MAKE) top-finish
+	$(MAKE) top-eco-parasitics top-eco
 	$(SIGNOFF) run $(TOP_CONFIG)
 	$(MAKE) xcheck xcheck-selftest scan-shift scan-shift-selftest scan-shift-top scan-shift-top-selftest \
 	  tile-check-floorplan check-floorplan-selftest top-check-floorplan \

@@ -43,3 +43,32 @@ top-finish:
 top-picture: top-place
 	openroad -python -no_init flow/top/picture.py \
 	  $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_WORK)/mvpp_place.png 1400
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# Sign-off extracts the routed base database for each corner, the ECO
+# script repairs the clock leaves and timing on those parasitics and routes
+# the changed nets, and the stock final steps write the ECO variant's
+# database, netlist and GDS.
+TOP_ECO_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/mvpp/eco
+TOP_ECO_SPEF   ?= $(BUILD)/signoff/top_base/parasitics
+TOP_ECO_LINES  ?= 5 4 3 3
+
+.PHONY: top-eco-parasitics top-eco
+
+top-eco-parasitics:
+	$(SIGNOFF) run $(TOP_CONFIG) --only parasitics -D top_results=$(TOP_RESULTS) \
+	  --out $(BUILD)/signoff/top_base
+	test -s $(TOP_ECO_SPEF)/slow_1p08V_125C.spef
+	test -s $(TOP_ECO_SPEF)/fast_1p32V_m40C.spef
+
+top-eco:
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
+	ECO_SPEF_SLOW=$(abspath $(TOP_ECO_SPEF))/slow_1p08V_125C.spef \
+	ECO_SPEF_FAST=$(abspath $(TOP_ECO_SPEF))/fast_1p32V_m40C.spef ECO_LINE_DELAYS="$(TOP_ECO_LINES)" \
+	  $(TOP_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=eco
+	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds

@@ -48,3 +48,11 @@ tile-corner-rc,mvpp_tile,signoff,0.115,0.0,0.010,0,0,282881,19304,uncommitted,ti
 tile-record,mvpp_tile,signoff,0.115,0,0.010,0,0,282881,14438,374a351,tile/signoff-pass.rst
 tile-corner-rc-noskew,mvpp_tile,grt,-0.53,-5.1,0.07,0,not run,,,uncommitted,tile/signoff-fixes.rst
 tile-corner-rc-noskew,mvpp_tile,signoff,0.003,0.0,0.007,0,not run,282056,19256,uncommitted,tile/signoff-fixes.rst
+top-scan-r2,mvpp,place,-0.73,-0.8,,0,not run,352532,16929,bb04589,top/scan-and-routing.rst
+top-scan-r2,mvpp,cts,0.088,0,0.05,,not run,388770,19484,bb04589,top/scan-and-routing.rst
+top-scan-r2,mvpp,grt,-2.262,-2.3,0.047,0,not run,394737,20095,bb04589,top/scan-and-routing.rst
+top-channel-r3,mvpp,place,,,,0,not run,351714,16823,463669d,top/scan-and-routing.rst
+top-channel-r3,mvpp,cts,0.165,0,0.150,,not run,397990,20003,463669d,top/scan-and-routing.rst
+top-channel-r3,mvpp,grt,0.084,0,0.050,0,not run,404152,21083,463669d,top/scan-and-routing.rst
+top-channel-r3,mvpp,route,,,,0,0,404228,21097,463669d,top/scan-and-routing.rst
+top-channel-r3,mvpp,signoff,-0.281,-1.632,-0.089,0,see record,404228,21097,463669d,top/scan-and-routing.rst

@@ -2,13 +2,16 @@
 include = "signoff/mvpp.limits.toml"
 design  = "design.json"
 
+# The routed top is the ECO variant of the flow; the base variant is
+# extracted alone (top_results set on the command line) for the ECO.
 [vars]
-tile_views = "build/tile-flow/views"
+tile_views  = "build/tile-flow/views"
+top_results = "build/top-flow/results/ihp-sg13g2/mvpp/eco"
 
 [files]
 synth = "build/top-flow/results/ihp-sg13g2/mvpp/base/1_2_yosys.v"
-odb   = "build/top-flow/results/ihp-sg13g2/mvpp/base/6_final.odb"
-gds   = "build/top-flow/results/ihp-sg13g2/mvpp/base/6_final.gds"
+odb   = "$top_results/6_final.odb"
+gds   = "$top_results/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -116,6 +119,21 @@ scheme   = "qualified"
 from     = ["u_regs/holding_lambda", "u_regs/holding_threshold", "u_regs/holding_sweeps"]
 gated_by = ["u_regs/u_request_sync/*"]
 reason   = "holding registers load only while request and acknowledge are both low, and the core captures them when its synchronized request rises, so they are stable for at least two core cycles before and during the capture"
+
+# ----------------------------------------------------------------------------
+# Constant and unread ports
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[10]", "apb_prdata[11]", "apb_prdata[12]", "apb_prdata[13]", "apb_prdata[14]", "apb_prdata[15]", "apb_prdata[16]", "apb_prdata[17]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[20]", "apb_prdata[21]", "apb_prdata[22]", "apb_prdata[23]", "apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]",
+          "vec_tdata[20]", "vec_tdata[21]", "vec_tdata[22]", "vec_tdata[23]", "vec_tdata[24]", "vec_tdata[25]", "vec_tdata[26]", "vec_tdata[27]", "vec_tdata[28]", "vec_tdata[29]", "vec_tdata[30]", "vec_tdata[31]"]
+reason = "every register field lies in bits 9 to 0, so read data bits 31 to 10 are 0, and bits 31 to 20 of a vector word are zero by the word format"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every register field lies in bits 9 to 0, so write data bits 31 to 10 are not stored"
 
 # ----------------------------------------------------------------------------
 # Scan insertion

@@ -1,0 +1,362 @@
+# ============================================================================
+# eco.tcl
+# Clock leaves and timing repaired on the routed top
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# Sign-off's extraction for each corner, where it exists
+foreach corner {slow fast} {
+  set spef $::env(ECO_SPEF_[string toupper $corner])
+  if {![file exists $spef]} {
+    utl::error FLW 90 "no parasitics for the $corner corner: $spef"
+  }
+  read_spef -corner $corner $spef
+}
+
+# ----------------------------------------------------------------------------
+# Starting point
+# ----------------------------------------------------------------------------
+
+proc ::eco_state {block} {
+  set state {}
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  return $state
+}
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+remove_fillers
+set before [::eco_state $block]
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Supply pins and scan port buffers
+# ----------------------------------------------------------------------------
+
+# global_connect passes over do-not-touch cells
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend fixed $inst
+  }
+}
+global_connect
+foreach inst $fixed {
+  $inst setDoNotTouch 1
+}
+
+# A scan port that meets a flip-flop directly gets a buffer beside its pin
+set core [$block getCoreArea]
+set port_buffers 0
+foreach port {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_out[1] scan_out[2] scan_out[3]} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+  }
+  if {$buffered} continue
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [ord::dbu_to_microns [expr {max([$core xMin] + 2000, [$box xMin])}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name eco_port_input -net_name eco_port_input_net
+  } else {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_ports $port] -location [list $x $y] \
+      -buffer_name eco_port_output -net_name eco_port_output_net
+  }
+  incr port_buffers
+}
+utl::info FLW 94 "$port_buffers scan port buffers added"
+
+# ----------------------------------------------------------------------------
+# Clock lines
+# ----------------------------------------------------------------------------
+
+# Each line ends in a chain of sg13g2_buf_8 at its tile 0 pin, brought to
+# the count that levels the routed tile roots (see cts_post.tcl).
+set touched {}
+set line_master [[ord::get_db] findMaster sg13g2_buf_8]
+set tile0 [$block findInst u_tile0]
+for {set k 0} {$k < 4} {incr k} {
+  set pin [$tile0 findITerm "west_clock\[$k\]"]
+  set want [lindex $::env(ECO_LINE_DELAYS) $k]
+  set chain {}
+  set net [$pin getNet]
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match clock_line${k}_delay* [$driver getName]]} break
+    lappend chain $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  set have [llength $chain]
+  # The buffer nearest the pin goes first, and its input net takes its loads
+  for {set i 0} {$i < $have - $want} {incr i} {
+    set buffer [lindex $chain $i]
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm X] getNet]
+    $input_net setDoNotTouch 0
+    $output_net setDoNotTouch 0
+    $buffer setDoNotTouch 0
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    $input_net setDoNotTouch 1
+    lappend touched $input_net
+  }
+  for {set i $have} {$i < $want} {incr i} {
+    set net [$pin getNet]
+    $net setDoNotTouch 0
+    set name "eco_line${k}_delay$i"
+    set buffer [odb::dbInst_create $block $line_master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $pin connect $output
+    set box [$pin getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    $net setDoNotTouch 1
+    $output setDoNotTouch 1
+    $buffer setDoNotTouch 1
+  }
+  utl::info FLW 95 "clock line $k: $have delay buffers, now $want"
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# Routed, the clock wires that detour round the SRAMs leave some leaves of
+# the top's tree up to 0.9 ns behind others, more than the tree's global
+# route foresaw. Each leaf buffer whose registers come more than 0.4 ns
+# ahead of the late end (98th percentile, slow corner) gets delay buffers
+# ahead of it, each placed at the leaf.
+proc ::eco_leaf_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+lassign [::clock_arrival::measure clk] name pins means
+set leaves {}
+set times {}
+dict for {pin corners} $pins {
+  set time [dict get $corners slow]
+  lappend times $time
+  set leaf [::eco_leaf_of $pin]
+  if {$leaf ne "" && [string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+    dict lappend leaves $leaf $time
+  }
+}
+set times [lsort -real $times]
+set late   [lindex $times [expr {int(0.98 * ([llength $times] - 1))}]]
+set target [expr {$late - 0.4e-9}]
+utl::info FLW 91 [format "top registers %.3f to %.3f ns, late end %.3f ns, target %.3f ns" \
+  [expr {[lindex $times 0] * 1e9}] [expr {[lindex $times end] * 1e9}] [expr {$late * 1e9}] [expr {$target * 1e9}]]
+
+set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
+set step 0.11e-9
+set added 0
+set moved 0
+dict for {leaf arrivals} $leaves {
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set count [expr {min(8, int(round(($target - $mean) / $step)))}]
+  if {$count <= 0} continue
+  set input [$leaf findITerm A]
+  set box [$input getBBox]
+  for {set i 0} {$i < $count} {incr i} {
+    set net [$input getNet]
+    set name "eco_clock_delay$added"
+    set buffer [odb::dbInst_create $block $delay_master $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    $output setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $input connect $output
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  incr moved
+}
+utl::info FLW 92 "$added delay buffers ahead of $moved of [dict size $leaves] leaves"
+global_connect
+
+# Leaf buffers whose registers see a clock edge slower than 0.19 ns at the
+# slow corner (150 ps at the typical corner, the limit) take the kit's
+# strongest buffer.
+set strong [[ord::get_db] findMaster sg13g2_buf_16]
+set slow_leaves {}
+dict for {pin corners} $pins {
+  if {[get_property $pin slew_max] > 0.19} {
+    set leaf [::eco_leaf_of $pin]
+    if {$leaf ne "" && [string match sg13g2_buf_* [[$leaf getMaster] getName]] && $leaf ni $slow_leaves} {
+      lappend slow_leaves $leaf
+    }
+  }
+}
+set upsized 0
+foreach leaf $slow_leaves {
+  if {[[$leaf getMaster] getName] ne "sg13g2_buf_16"} {
+    $leaf swapMaster $strong
+    incr upsized
+  }
+}
+utl::info FLW 98 "$upsized leaf buffers upsized for the clock slew"
+
+# ----------------------------------------------------------------------------
+# Legalisation of the new cells
+# ----------------------------------------------------------------------------
+
+# Every cell that was placed before and keeps its master stays put; new and
+# resized cells move.
+proc ::eco_legalise {block before} {
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+::eco_legalise $block $before
+
+# ----------------------------------------------------------------------------
+# Timing and electrical repair
+# ----------------------------------------------------------------------------
+
+repair_design_helper
+::eco_legalise $block $before
+repair_timing_helper -setup
+repair_timing_helper -hold
+::eco_legalise $block $before
+global_connect
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+
+# Every net on a cell that is new, resized or moved loses its wires and is
+# routed again.
+set after [::eco_state $block]
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net $touched {
+  dict set changed [$net getName] $net
+}
+set rerouted 0
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+utl::info FLW 93 "$rerouted nets routed again"
+global_route -end_incremental
+
+source $::env(TOP_FLOW)/route_layers.tcl
+set drc_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+detailed_route -output_drc $drc_report -verbose 1
+
+# Nets that the router leaves with a violation lose their wires and are
+# routed again from a new global route.
+proc ::eco_violating_nets {report} {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        if {$name ni {VDD VSS} && $name ni $names} { lappend names $name }
+      }
+    }
+  }
+  close $file
+  return $names
+}
+for {set round 0} {$round < 2} {incr round} {
+  set names [::eco_violating_nets $drc_report]
+  if {![llength $names]} break
+  utl::info FLW 96 "routing again: $names"
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+}
+
+# Antenna repair, as the stock step does it after routing
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $drc_report -verbose 1
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+if {[catch {check_placement -verbose} message]} {
+  utl::error FLW 97 "placement check failed before fill: $message"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
