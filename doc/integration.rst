@@ -144,9 +144,11 @@ The scan ports are on the west edge. There are 12 chains, each running from ``sc
 +--------------------+----------------------------------------------+
 | Chain              | Registers                                    |
 +====================+==============================================+
-| 0 to 2             | The top's rising-edge registers              |
+| 0 to 2             | The top's rising-edge registers, with the    |
+|                    | pclk registers at the end of chain 2         |
 +--------------------+----------------------------------------------+
-| 3                  | The top's falling-edge SRAM input registers  |
+| 3                  | The top's falling-edge SRAM input registers, |
+|                    | followed by rising-edge registers            |
 +--------------------+----------------------------------------------+
 | 4 + 2k and 5 + 2k  | The two chains of tile k                     |
 +--------------------+----------------------------------------------+
@@ -154,9 +156,10 @@ The scan ports are on the west edge. There are 12 chains, each running from ``sc
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz, in phase. With
 ``scan_mode`` at 1 every reset is taken straight from its port, so ``rst_n`` and ``presetn`` must be
-held high while shifting. In functional operation ``scan_en`` and ``scan_mode`` must be 0. The
-number of registers on each chain is set at scan insertion and recorded in runs/ with the build
-that wrote the views.
+held high while shifting. In functional operation ``scan_en`` and ``scan_mode`` must be 0. Chains
+0 to 3 hold 954, 954, 952 and 954 registers, and the tile chains 849 (chains 4, 6, 8 and 10) and
+848 (chains 5, 7, 9 and 11). The order of every chain is written beside the placed database of
+each level (``mvpp.chains`` and ``mvpp_tile.chains``).
 
 8. Keep-out over the notch
 ==========================

@@ -575,9 +575,15 @@ with its port buffers, takes about 0.36 ns at the slow corner and 0.19 ns at the
 615 um tile.
 
 The top delays line k by 3 - k stages built from the same buffers and the same wire length. Every
-line then passes three matched stages, so all four tile roots see the same edge at both corners. A
-plain chain would put three stages, about 1.1 ns, between tile 0 and tile 3, beyond the skew limit.
-The top balances its own registers to the tiles' insertion delay.
+line then passes three matched stages, so all four tile roots see nearly the same edge at both
+corners. A plain chain would put three stages, about 1.1 ns, between tile 0 and tile 3, beyond the
+skew limit. The top balances its own registers to the tiles' insertion delay.
+
+The routed tile's crossing is about 0.07 ns faster than a top stage at the slow corner, so the
+matched lines alone leave tile 3's root 0.21 ns ahead of tile 0's. Each line is therefore trimmed
+by ``sg13g2_buf_8`` stages at its tile 0 pin to a common root time. The window for that time
+follows from the skew limit: the tiles' latest register may follow the top's earliest by at most
+0.7 ns, and the top's latest may follow the tiles' earliest by at most as much.
 
 4.3 Skew
 --------
@@ -635,7 +641,8 @@ channel and 0.2 ns of skew between tile roots. The sending register may cross th
 outputs get a maximum of 3.3 ns outside (4.92 ns inside) and inputs a maximum of 5.2 ns outside
 (3.02 ns inside). Every link output keeps 0.75 ns of minimum delay (output minimum -0.75 ns), and
 inputs count on 0.55 ns of it, the rest going to skew between tile roots. Scan ports get 2.5 ns
-each way in functional mode, which bounds each crossing to 3.2 ns. In shift mode a chain input
+each way in functional mode at both levels, which bounds each crossing to 3.2 ns and leaves chain
+3's falling-edge first register its half cycle. In shift mode a chain input
 reaches tile 3 after at most 4 ns in the top and three crossings (13.7 ns), so scan ports get 16 ns.
 
 4.5 SRAM timing
@@ -818,22 +825,26 @@ to ``scan_out[i]``, and the chains are assigned as below.
 +--------------------+----------------------------------------------+
 | Chain              | Registers                                    |
 +====================+==============================================+
-| 0 to 2             | The top's rising-edge registers              |
+| 0 to 2             | The top's rising-edge registers, with the    |
+|                    | pclk registers at the end of chain 2         |
 +--------------------+----------------------------------------------+
-| 3                  | The top's falling-edge SRAM input registers  |
+| 3                  | The top's falling-edge SRAM input registers, |
+|                    | followed by rising-edge registers            |
 +--------------------+----------------------------------------------+
 | 4 + 2k and 5 + 2k  | The two chains of tile k                     |
 +--------------------+----------------------------------------------+
 
 
-The falling-edge registers have a chain of their own, so no chain mixes clock edges. The pclk
-registers share chains 0 to 2 with the clk registers, so both clocks run in phase in shift mode.
-Each tile's
+The falling-edge registers start chain 3, so the edge changes once in that chain and every chain
+output is launched on a rising edge. The pclk registers end chain 2, which crosses from clk to pclk
+once, so both clocks run in phase in shift mode. No chain ends on a synchronizer's first stage. The
+top's chains hold 954, 954, 952 and 954 registers, and each tile's 849 and 848. Each tile's
 chains start and end on its west edge. A tile takes its own chains on ``west_scan_in[1:0]`` and
 ``west_scan_out[1:0]``, passes ``west_scan_in[7:2]`` to ``east_scan_out[5:0]`` and returns
 ``east_scan_in[5:0]`` on ``west_scan_out[7:2]``, so tile 0's west edge carries all eight tile
-chains. The scan enable and scan mode cross each tile as buffered feedthroughs. Until scan
-insertion, ``scan_out[3:0]`` and each tile's own chain outputs are driven to 0.
+chains. The scan enable and scan mode cross each tile as buffered feedthroughs. In the RTL,
+``scan_out[3:0]`` and each tile's own chain outputs are driven to 0 until the flow stitches the
+chains after global placement.
 
 7. Budgets
 ==========
