@@ -81,4 +81,5 @@ set_output_delay {*}$apb_shift -min 0.0  [get_ports {scan_out[2]}]
 # clk to pclk). Paths from pclk to clk are functional crossings through the
 # synchronizers and carry nothing in this mode; with both clocks from one
 # source their hold would count the 2 ns between the two trees' insertion.
-set_false_path -from [get_clocks pclk] -to [get_clocks clk]
+# Their setup stays bounded by the shift period.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -43,18 +43,21 @@ global_route -start_incremental
 # Supply pins and scan port buffers
 # ----------------------------------------------------------------------------
 
-# global_connect passes over do-not-touch cells
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend fixed $inst
+# global_connect passes over do-not-touch cells, so they are released for it
+proc ::eco_connect {block} {
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend fixed $inst
+    }
+  }
+  global_connect
+  foreach inst $fixed {
+    $inst setDoNotTouch 1
   }
 }
-global_connect
-foreach inst $fixed {
-  $inst setDoNotTouch 1
-}
+::eco_connect $block
 
 # A scan port that meets a flip-flop directly gets a buffer beside its pin
 set core [$block getCoreArea]
@@ -144,7 +147,7 @@ for {set k 0} {$k < 4} {incr k} {
   }
   utl::info FLW 95 "clock line $k: $have delay buffers, now $want"
 }
-global_connect
+::eco_connect $block
 
 # ----------------------------------------------------------------------------
 # Clock leaves
@@ -152,9 +155,10 @@ global_connect
 
 # Routed, the clock wires that detour round the SRAMs leave some leaves of
 # the top's tree up to 0.9 ns behind others, more than the tree's global
-# route foresaw. Each leaf buffer whose registers come more than 0.4 ns
+# route foresaw. Each leaf buffer whose registers come more than 0.35 ns
 # ahead of the late end (98th percentile, slow corner) gets delay buffers
-# ahead of it, each placed at the leaf.
+# ahead of it, each placed at the leaf. At 0.4 ns the first ECO left the
+# top's registers over 0.70 ns and all registers 0.702 ns apart.
 proc ::eco_leaf_of {pin} {
   set net [[sta::sta_to_db_pin $pin] getNet]
   for {set depth 0} {$depth < 4} {incr depth} {
@@ -183,7 +187,7 @@ dict for {pin corners} $pins {
 }
 set times [lsort -real $times]
 set late   [lindex $times [expr {int(0.98 * ([llength $times] - 1))}]]
-set target [expr {$late - 0.4e-9}]
+set target [expr {$late - 0.35e-9}]
 utl::info FLW 91 [format "top registers %.3f to %.3f ns, late end %.3f ns, target %.3f ns" \
   [expr {[lindex $times 0] * 1e9}] [expr {[lindex $times end] * 1e9}] [expr {$late * 1e9}] [expr {$target * 1e9}]]
 
@@ -214,15 +218,15 @@ dict for {leaf arrivals} $leaves {
   incr moved
 }
 utl::info FLW 92 "$added delay buffers ahead of $moved of [dict size $leaves] leaves"
-global_connect
+::eco_connect $block
 
-# Leaf buffers whose registers see a clock edge slower than 0.19 ns at the
-# slow corner (150 ps at the typical corner, the limit) take the kit's
-# strongest buffer.
+# Leaf buffers whose registers see a clock edge slower than 0.15 ns at the
+# slow corner take the kit's strongest buffer. At 0.19 ns four clock pins
+# stayed over the 150 ps limit at the typical corner.
 set strong [[ord::get_db] findMaster sg13g2_buf_16]
 set slow_leaves {}
 dict for {pin corners} $pins {
-  if {[get_property $pin slew_max] > 0.19} {
+  if {[get_property $pin slew_max] > 0.15} {
     set leaf [::eco_leaf_of $pin]
     if {$leaf ne "" && [string match sg13g2_buf_* [[$leaf getMaster] getName]] && $leaf ni $slow_leaves} {
       lappend slow_leaves $leaf
@@ -266,11 +270,44 @@ proc ::eco_legalise {block before} {
 # ----------------------------------------------------------------------------
 
 repair_design_helper
+
+# Drivers that repair_design leaves with a slew or capacitance violation
+# (it could not buffer some streamer nets that detour round the upper
+# vector memories, up to 4 ns of slew) get a sg13g2_buf_8 beside them.
+proc ::eco_buffer_violators {report} {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set drivers {}
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set key [get_full_name $net]
+      if {![dict exists $drivers $key]} { dict set drivers $key $driver }
+    }
+  }
+  close $file
+  set count 0
+  dict for {key driver} $drivers {
+    set iterm [sta::sta_to_db_pin $driver]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set box [$iterm getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $driver] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name eco_drive -net_name eco_drive_net
+    incr count
+  }
+  return $count
+}
+utl::info FLW 99 "[::eco_buffer_violators $::env(REPORTS_DIR)/eco_violators.rpt] drivers buffered for slew or capacitance"
 ::eco_legalise $block $before
 repair_timing_helper -setup
 repair_timing_helper -hold
 ::eco_legalise $block $before
-global_connect
+::eco_connect $block
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -355,7 +392,7 @@ if {[catch {check_placement -verbose} message]} {
   utl::error FLW 97 "placement check failed before fill: $message"
 }
 filler_placement $::env(FILL_CELLS)
-global_connect
+::eco_connect $block
 check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
