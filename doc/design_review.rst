@@ -57,18 +57,18 @@ The findings are listed below.
 |     | with a global count, since band 20 and the   |          |                                          |                              |             |
 |     | new band 0 are both even.                    |          |                                          |                              |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
-| 7   | Tiles 1 to 3 take four lanes and four clock  | Moderate | Each tile ties its east lane 3 and east  | Structure check of the flow  | not run yet |
+| 7   | Tiles 1 to 3 take four lanes and four clock  | Moderate | Each tile ties its east lane 3 and east  | Structure check of the flow  | passed      |
 |     | lines on their west edge, but each west      |          | clock line 3 to 0, and top-level cells   | (no undriven net), and LVS   |             |
 |     | neighbour drove three of each. Tile 3's east |          | in a strip east of tile 3 tie its east   | at sign-off                  |             |
 |     | inputs faced the open end of the row.        |          | inputs.                                  |                              |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
-| 8   | The top's scanned registers alone (about     | Moderate | The column is planned for about 0.3 mm²  | Utilization check of each    | open        |
+| 8   | The top's scanned registers alone (about     | Moderate | The column is planned for about 0.3 mm²  | Utilization check of each    | failed      |
 |     | 2,540 at 63.5 um² each) take 0.16 mm², which |          | of cells (3.5 mm², about 2,200 x 1,600   | region at placement          |             |
 |     | left 4 um² for each other cell of a 0.2 mm²  |          | um, growing in width) and the tile at    |                              |             |
 |     | estimate. The column came to 54% and a 600 x |          | 615 x 800 um. Both are reset from the    |                              |             |
 |     | 800 um tile to 53%.                          |          | first synthesis.                         |                              |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
-| 9   | A register-to-register crossing of a 10 um   | Moderate | 0.3 ns of skew inside each level and 0.2 | Flat timing check (link hold | not run yet |
+| 9   | A register-to-register crossing of a 10 um   | Moderate | 0.3 ns of skew inside each level and 0.2 | Flat timing check (link hold | passed      |
 |     | channel gives about 0.17 ns of delay. With   |          | ns between levels and tile roots, with   | at the fast corner, skew     |             |
 |     | 1.25 ns of unshared clock path and 5%        |          | each link register at the edge its data  | across all registers)        |             |
 |     | derates, each of about 550 link bits missed  |          | crosses. The top's line delays use the   |                              |             |
@@ -77,7 +77,7 @@ The findings are listed below.
 |     | half what the tree builder gives with gated  |          | set by finding 12.                       |                              |             |
 |     | branches.                                    |          |                                          |                              |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
-| 10  | A_MEN and A_WEN were described as having     | Minor    | The text was corrected. The half-cycle   | Flat timing check (SRAM      | not run yet |
+| 10  | A_MEN and A_WEN were described as having     | Minor    | The text was corrected. The half-cycle   | Flat timing check (SRAM      | passed      |
 |     | negative setup times. They are positive, up  |          | launch meets the setup times.            | input setup at the slow      |             |
 |     | to 0.97 ns at the slow corner.               |          |                                          | corner)                      |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
@@ -88,7 +88,7 @@ The findings are listed below.
 |     | 1100 could be read as 1111, which runs 15    |          | reset.                                   |                              |             |
 |     | sweeps and more than 260,000 cycles a field. |          |                                          |                              |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
-| 12  | The link hold budget of 0.4 ns was below the | Moderate | A minimum delay of 0.75 ns at the fast   | Flat timing check (link hold | not run yet |
+| 12  | The link hold budget of 0.4 ns was below the | Moderate | A minimum delay of 0.75 ns at the fast   | Flat timing check (link hold | passed      |
 |     | plan's own skew, since 0.3 ns in a tile, 0.2 |          | corner on every tile output toward       | at the fast corner)          |             |
 |     | ns between roots, 0.13 ns of derate and 0.05 |          | another tile, exchange links included,   |                              |             |
 |     | ns of uncertainty make 0.68 ns plus the hold |          | set at the tile ports and met with delay |                              |             |
@@ -110,11 +110,18 @@ The findings are listed below.
 |     | registers were still in reset, and lost.     |          | waiting access then completes.           |                              |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
 
-The results come from the testbench at commit c6979dd, where all eight runs pass on the RTL with
+The testbench results come from commit c6979dd, where all eight runs pass on the RTL with
 ``FIGURE field_cycles 218241``, the latency assertion holds in every sweep with at most 12 cycles
 (tile 3's west link), and ``tests/evaluators1.sh`` passes with at most 13 cycles and 206,899
-cycles a field. Finding 8 is open because the placed regions are below the 52% target: the tile is
-45.3% full after placement and 50.5% after the clock tree (run tile-round1), and the column 49.3%
-after placement (run top-round1). Findings 7, 9, 10 and 12 need the routed layouts and the flat
-timing of both levels, which have not been run.
+cycles a field.
 
+The layout findings were judged on the routed top of run top-eco2 (commit ed04a23) with the signed-off
+tile. Finding 7 passed, since sign-off's structure check found no undriven net and LVS of the top
+matched. Findings 9 and 12 passed in flat timing of both levels with their sign-off parasitics: all
+22 link groups hold at the fast corner (top to tile 0 with at least 0.185 ns in run top-channel-r3,
+tile to tile with at least 0.837 ns), and the skew across all core registers is 0.638 ns at the
+slow corner and 0.362 ns at the fast corner. Finding 10 passed, since every SRAM input meets setup
+at the slow corner in sign-off and in flat timing (worst setup of the whole design +0.049 ns).
+Finding 8 failed the other way round from the review: the column is 52.8% full in the routed
+database (50.9% at placement) against the 52% target, after the clock leaf delays, hold buffers and
+antenna diodes, while each tile is 49.7% full.

@@ -56,3 +56,9 @@ top-channel-r3,mvpp,cts,0.165,0,0.150,,not run,397990,20003,463669d,top/scan-and
 top-channel-r3,mvpp,grt,0.084,0,0.050,0,not run,404152,21083,463669d,top/scan-and-routing.rst
 top-channel-r3,mvpp,route,,,,0,0,404228,21097,463669d,top/scan-and-routing.rst
 top-channel-r3,mvpp,signoff,-0.281,-1.632,-0.089,0,see record,404228,21097,463669d,top/scan-and-routing.rst
+top-r4,mvpp,place,,,,0,not run,,,0066157,top/eco-and-signoff.rst
+top-r4,mvpp,cts,0.165,0,0.150,,not run,,,0066157,top/eco-and-signoff.rst
+top-r4,mvpp,route,,,,0,0,413329,21647,0066157,top/eco-and-signoff.rst
+top-r4,mvpp,signoff-partial,-1.007,-7.36,0.021,0,not run,413329,21647,0066157,top/eco-and-signoff.rst
+top-eco1,mvpp,eco,-0.258,-0.666,0.021,0,0,,,0c07f5f,top/eco-and-signoff.rst
+top-eco2,mvpp,eco,0.049,0,0.064,0,see record,420654,22391,ed04a23,top/eco-and-signoff.rst
