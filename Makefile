@@ -68,6 +68,7 @@ signoff:
 	$(SIGNOFF) run $(TILE_CONFIG)
 	$(MAKE) top-finish
 	$(MAKE) top-eco-parasitics top-eco
+	$(MAKE) top-pins-parasitics top-pins
 	$(SIGNOFF) run $(TOP_CONFIG)
 	$(MAKE) xcheck xcheck-selftest scan-shift scan-shift-selftest scan-shift-top scan-shift-top-selftest \
 	  tile-check-floorplan check-floorplan-selftest top-check-floorplan \

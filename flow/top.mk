@@ -54,6 +54,8 @@ top-picture: top-place
 # database, netlist and GDS.
 TOP_ECO_VARIANT ?= eco
 TOP_ECO_RESULTS  = $(TOP_WORK)/results/ihp-sg13g2/mvpp/$(TOP_ECO_VARIANT)
+TOP_ECO_SOURCE  ?= $(TOP_RESULTS)
+TOP_ECO_MODE    ?= full
 TOP_ECO_SPEF   ?= $(BUILD)/signoff/top_base/parasitics
 # Delay buffers on clock lines 0 to 3 at tile 0. With 5, 4, 3 and 3 the
 # first ECO's tile register means were 2.896, 2.990, 2.881 and 2.948 ns in
@@ -61,7 +63,7 @@ TOP_ECO_SPEF   ?= $(BUILD)/signoff/top_base/parasitics
 # registers; about 0.11 ns a buffer.
 TOP_ECO_LINES  ?= 6 4 4 4
 
-.PHONY: top-eco-parasitics top-eco
+.PHONY: top-eco-parasitics top-eco top-pins-parasitics top-pins
 
 top-eco-parasitics:
 	$(SIGNOFF) run $(TOP_CONFIG) --only parasitics -D top_results=$(TOP_RESULTS) \
@@ -71,10 +73,25 @@ top-eco-parasitics:
 
 top-eco:
 	mkdir -p $(TOP_ECO_RESULTS)
-	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/
-	ECO_SPEF_SLOW=$(abspath $(TOP_ECO_SPEF))/slow_1p08V_125C.spef \
+	cp $(TOP_ECO_SOURCE)/6_final.odb $(TOP_ECO_SOURCE)/6_final.sdc $(TOP_ECO_RESULTS)/
+	ECO_MODE=$(TOP_ECO_MODE) ECO_SPEF_SLOW=$(abspath $(TOP_ECO_SPEF))/slow_1p08V_125C.spef \
 	ECO_SPEF_FAST=$(abspath $(TOP_ECO_SPEF))/fast_1p32V_m40C.spef ECO_LINE_DELAYS="$(TOP_ECO_LINES)" \
 	  $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run RUN_SCRIPT=$(abspath flow/top/eco.tcl) RUN_LOG_NAME_STEM=eco
 	test -s $(TOP_ECO_RESULTS)/6_1_fill.odb
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report do-gds
+
+# A second, electrical ECO round starts from the routed ECO database with
+# sign-off's extraction of it, and buffers only the pins still over their
+# slew or capacitance limits, and the clock leaves over the clock slew.
+TOP_PINS_SPEF ?= $(BUILD)/signoff/top_eco/parasitics
+
+top-pins-parasitics:
+	$(SIGNOFF) run $(TOP_CONFIG) --only parasitics \
+	  -D top_results=$(TOP_WORK)/results/ihp-sg13g2/mvpp/eco --out $(BUILD)/signoff/top_eco
+	test -s $(TOP_PINS_SPEF)/slow_1p08V_125C.spef
+	test -s $(TOP_PINS_SPEF)/fast_1p32V_m40C.spef
+
+top-pins:
+	$(MAKE) top-eco TOP_ECO_VARIANT=pins TOP_ECO_MODE=electrical \
+	  TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/mvpp/eco TOP_ECO_SPEF=$(TOP_PINS_SPEF)

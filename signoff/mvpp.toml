@@ -2,11 +2,12 @@
 include = "signoff/mvpp.limits.toml"
 design  = "design.json"
 
-# The routed top is the ECO variant of the flow; the base variant is
-# extracted alone (top_results set on the command line) for the ECO.
+# The routed top is the variant of the electrical ECO round. The base and
+# ECO variants are extracted alone (top_results set on the command line)
+# for the two ECO rounds.
 [vars]
 tile_views  = "build/tile-flow/views"
-top_results = "build/top-flow/results/ihp-sg13g2/mvpp/eco"
+top_results = "build/top-flow/results/ihp-sg13g2/mvpp/pins"
 
 [files]
 synth = "build/top-flow/results/ihp-sg13g2/mvpp/base/1_2_yosys.v"

@@ -6,6 +6,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
+# ECO_MODE full takes the routed base database through every step below.
+# ECO_MODE electrical starts from a routed ECO database and repairs only
+# the pins that sign-off's extraction of it shows over their limits.
+set ::eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "full"}]
+if {$::eco_mode ni {full electrical}} {
+  utl::error FLW 89 "ECO_MODE must be full or electrical, not $::eco_mode"
+}
+
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
@@ -62,7 +70,12 @@ proc ::eco_connect {block} {
 # A scan port that meets a flip-flop directly gets a buffer beside its pin
 set core [$block getCoreArea]
 set port_buffers 0
-foreach port {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_out[1] scan_out[2] scan_out[3]} {
+# The electrical round finds them buffered by the full round.
+set ports {}
+if {$::eco_mode eq "full"} {
+  set ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+}
+foreach port $ports {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   set buffered 0
@@ -84,13 +97,39 @@ foreach port {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_out[0] scan_out[1
 }
 utl::info FLW 94 "$port_buffers scan port buffers added"
 
+# A pin named in a report, with its bus brackets as they are or escaped
+proc ::eco_find_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet [string map {[ \[ ] \]} $name]]
+  }
+  return $pin
+}
+
+# The leaf buffer that drives a register clock pin, through inverters
+proc ::eco_leaf_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set touched {}
+if {$::eco_mode eq "full"} {
 # ----------------------------------------------------------------------------
 # Clock lines
 # ----------------------------------------------------------------------------
 
 # Each line ends in a chain of sg13g2_buf_8 at its tile 0 pin, brought to
 # the count that levels the routed tile roots (see cts_post.tcl).
-set touched {}
 set line_master [[ord::get_db] findMaster sg13g2_buf_8]
 set tile0 [$block findInst u_tile0]
 for {set k 0} {$k < 4} {incr k} {
@@ -159,21 +198,6 @@ for {set k 0} {$k < 4} {incr k} {
 # ahead of the late end (98th percentile, slow corner) gets delay buffers
 # ahead of it, each placed at the leaf. At 0.4 ns the first ECO left the
 # top's registers over 0.70 ns and all registers 0.702 ns apart.
-proc ::eco_leaf_of {pin} {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  for {set depth 0} {$depth < 4} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
-      return $driver
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
 lassign [::clock_arrival::measure clk] name pins means
 set leaves {}
 set times {}
@@ -220,6 +244,35 @@ dict for {leaf arrivals} $leaves {
 utl::info FLW 92 "$added delay buffers ahead of $moved of [dict size $leaves] leaves"
 ::eco_connect $block
 
+}
+
+# ----------------------------------------------------------------------------
+# Pins over their limits in the routed ECO database
+# ----------------------------------------------------------------------------
+
+if {$::eco_mode eq "electrical"} {
+  lassign [::clock_arrival::measure clk] name pins means
+  # An SRAM input whose edge is over its limit is fed by a long wire: a
+  # buffer beside the pin drives it, and the wire ends on the buffer.
+  report_check_types -max_slew -violators > $::env(REPORTS_DIR)/eco_macro_inputs.rpt
+  set file [open $::env(REPORTS_DIR)/eco_macro_inputs.rpt]
+  set macro_inputs 0
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [::eco_find_pin $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    set box [$iterm getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name eco_macro_input -net_name eco_macro_input_net
+    incr macro_inputs
+  }
+  close $file
+  utl::info FLW 88 "$macro_inputs macro inputs buffered for slew"
+}
+
 # Leaf buffers whose registers see a clock edge slower than 0.15 ns at the
 # slow corner take the kit's strongest buffer. At 0.19 ns four clock pins
 # stayed over the 150 ps limit at the typical corner.
@@ -234,13 +287,70 @@ dict for {pin corners} $pins {
   }
 }
 set upsized 0
+set ::eco_upsized {}
 foreach leaf $slow_leaves {
   if {[[$leaf getMaster] getName] ne "sg13g2_buf_16"} {
     $leaf swapMaster $strong
+    lappend ::eco_upsized $leaf
     incr upsized
   }
 }
 utl::info FLW 98 "$upsized leaf buffers upsized for the clock slew"
+
+# A leaf that is already the strongest buffer and still gives a slow edge
+# drives registers spread over up to 1,400 um, so its wire sets the edge.
+# Registers more than 150 um west or east of it move to a sg13g2_buf_8 of
+# their own, placed at their centre and driven by the leaf.
+set split_master [[ord::get_db] findMaster sg13g2_buf_8]
+set reach [ord::microns_to_dbu 150]
+set splits 0
+foreach leaf $slow_leaves {
+  if {[[$leaf getMaster] getName] ne "sg13g2_buf_16" || [lsearch -exact $::eco_upsized $leaf] >= 0} continue
+  if {$::eco_mode ne "electrical"} {
+    utl::warn FLW 87 "clock leaf [$leaf getName] is already the strongest buffer"
+    continue
+  }
+  set box [$leaf getBBox]
+  set leaf_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set output [[$leaf findITerm X] getNet]
+  set groups [dict create west {} east {}]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $leaf || ![$iterm isInputSignal]} continue
+    set sink [[$iterm getInst] getBBox]
+    set x [expr {([$sink xMin] + [$sink xMax]) / 2}]
+    if {$x < $leaf_x - $reach} {
+      dict lappend groups west $iterm
+    } elseif {$x > $leaf_x + $reach} {
+      dict lappend groups east $iterm
+    }
+  }
+  dict for {side iterms} $groups {
+    if {![llength $iterms]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      set sink [[$iterm getInst] getBBox]
+      incr sum_x [$sink xMin]
+      incr sum_y [$sink yMin]
+    }
+    set name "eco_clock_split$splits"
+    set buffer [odb::dbInst_create $block $split_master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm X] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+    $buffer setPlacementStatus PLACED
+    incr splits
+    utl::info FLW 86 "clock leaf [$leaf getName]: [llength $iterms] sinks to the $side on $name"
+  }
+}
+utl::info FLW 85 "$splits clock leaf splits"
+::eco_connect $block
 
 # ----------------------------------------------------------------------------
 # Legalisation of the new cells
@@ -269,7 +379,14 @@ proc ::eco_legalise {block before} {
 # Timing and electrical repair
 # ----------------------------------------------------------------------------
 
-repair_design_helper
+# In the electrical round repair_design counts the antenna diodes as fanout
+# and strings sg13g2_buf_1 fanout buffers on routed nets that it sees
+# without wires, which took one path from +0.046 to -0.259 ns in sign-off.
+# That round buffers only the drivers that sign-off's extraction shows over
+# their limits.
+if {$::eco_mode eq "full"} {
+  repair_design_helper
+}
 
 # Drivers that repair_design leaves with a slew or capacitance violation
 # (it could not buffer some streamer nets that detour round the upper
@@ -280,7 +397,7 @@ proc ::eco_buffer_violators {report} {
   set drivers {}
   foreach line [split [read $file] "\n"] {
     if {![regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    set pin [::eco_find_pin $name]
     if {$pin eq ""} continue
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} continue
