@@ -115,13 +115,13 @@ The testbench results come from commit c6979dd, where all eight runs pass on the
 (tile 3's west link), and ``tests/evaluators1.sh`` passes with at most 13 cycles and 206,899
 cycles a field.
 
-The layout findings were judged on the routed top of run top-eco2 (commit ed04a23) with the signed-off
+The layout findings were judged on the routed top of run top-pins (commit e807a29) with the signed-off
 tile. Finding 7 passed, since sign-off's structure check found no undriven net and LVS of the top
 matched. Findings 9 and 12 passed in flat timing of both levels with their sign-off parasitics: all
-22 link groups hold at the fast corner (top to tile 0 with at least 0.185 ns in run top-channel-r3,
-tile to tile with at least 0.837 ns), and the skew across all core registers is 0.638 ns at the
-slow corner and 0.362 ns at the fast corner. Finding 10 passed, since every SRAM input meets setup
-at the slow corner in sign-off and in flat timing (worst setup of the whole design +0.049 ns).
-Finding 8 failed the other way round from the review: the column is 52.8% full in the routed
-database (50.9% at placement) against the 52% target, after the clock leaf delays, hold buffers and
-antenna diodes, while each tile is 49.7% full.
+22 link groups hold at the fast corner (top to tile 0 with at least 0.132 ns, tile to tile with at
+least 0.874 ns), and the skew across all core registers is 0.649 ns at the slow corner and 0.361 ns
+at the fast corner. Finding 10 passed, since every SRAM input meets setup at the slow corner in
+sign-off and in flat timing (worst setup of the whole design +0.173 ns). Finding 8 failed the other
+way round from the review: the column is 52.8% full in the routed database (50.9% at placement)
+against the 52% target, after the clock tree, hold buffers and antenna diodes, while each tile is
+49.7% full.

@@ -62,3 +62,6 @@ top-r4,mvpp,route,,,,0,0,413329,21647,0066157,top/eco-and-signoff.rst
 top-r4,mvpp,signoff-partial,-1.007,-7.36,0.021,0,not run,413329,21647,0066157,top/eco-and-signoff.rst
 top-eco1,mvpp,eco,-0.258,-0.666,0.021,0,0,,,0c07f5f,top/eco-and-signoff.rst
 top-eco2,mvpp,eco,0.049,0,0.064,0,see record,420654,22391,ed04a23,top/eco-and-signoff.rst
+top-eco3,mvpp,eco,0.046,0,0.071,0,not run,,,e807a29,top/electrical-eco.rst
+top-pins-repair,mvpp,eco,-0.259,-0.591,0.101,0,not run,,,uncommitted,top/electrical-eco.rst
+top-pins,mvpp,signoff,0.173,0,0.101,0,0,421360,22441,e807a29,top/electrical-eco.rst
