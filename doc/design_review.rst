@@ -4,9 +4,15 @@ MVPP design review
 
 The plan of MVPP was reviewed before design work by working concrete cases through it: ordinary
 operation, limits, errors and mode changes, and the budgets across boundaries and corners,
-recomputed from the kit's views. Findings 1 to 10 come from the first review of the plan, and
-findings 11 to 15 from a second review of the corrected plan. Each was fixed in the plan before the
-RTL was written, and a later change of the architecture is reviewed the same way.
+recomputed from the kit's views. That review gave findings 1 to 10, and each was fixed in the
+specification, whose first issue (commit e5a984e) preceded the RTL of the units (commit 34a596e
+onward). Findings 11 to 15 do not come from that review, and no record of a second review exists.
+They stand in the table from its first issue, with fixes that the same issue of the specification
+and the interface already state, and section 2 gives the evidence for each. A later change of the
+architecture is reviewed as the plan was.
+
+1. Findings
+===========
 
 Serious findings gave wrong results or missed a target. Moderate ones failed in a corner case, a
 build variant or a budget, and the minor one was a fault of the text alone. Testbench runs are
@@ -63,8 +69,8 @@ The findings are listed below.
 |     | inputs faced the open end of the row.        |          | inputs.                                  |                              |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
 | 8   | The top's scanned registers alone (about     | Moderate | The column is planned for about 0.3 mm²  | Utilization check of each    | failed      |
-|     | 2,540 at 63.5 um² each) take 0.16 mm², which |          | of cells (3.5 mm², about 2,200 x 1,600   | region at placement          |             |
-|     | left 4 um² for each other cell of a 0.2 mm²  |          | um, growing in width) and the tile at    |                              |             |
+|     | 2,540 at 63.5 um² each) take 0.16 mm², which |          | of cells (3.5 mm², about 2,200 x 1,600   | region, routed (run          |             |
+|     | left 4 um² for each other cell of a 0.2 mm²  |          | um, growing in width) and the tile at    | top-pins)                    |             |
 |     | estimate. The column came to 54% and a 600 x |          | 615 x 800 um. Both are reset from the    |                              |             |
 |     | 800 um tile to 53%.                          |          | first synthesis.                         |                              |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
@@ -81,47 +87,99 @@ The findings are listed below.
 |     | negative setup times. They are positive, up  |          | launch meets the setup times.            | input setup at the slow      |             |
 |     | to 0.97 ns at the slow corner.               |          |                                          | corner)                      |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
-| 11  | An APB reset alone could give a whole field  | Serious  | Holding registers that presetn does not  | Testbench run apb_reset      | passed      |
-|     | a configuration that was never written,      |          | clear carry the complete set by a        |                              |             |
-|     | because the static bus was sampled           |          | four-phase handshake, which repeats      |                              |             |
-|     | mid-change. SWEEPS changing from 0011 to     |          | continuously and recovers from either    |                              |             |
-|     | 1100 could be read as 1111, which runs 15    |          | reset.                                   |                              |             |
+| 11  | An APB reset alone could give a whole field  | Serious  | Holding registers without a reset carry  | Testbench run apb_reset, and | passed      |
+|     | a configuration that was never written,      |          | the complete set under a four-phase      | sign-off's crossing check of |             |
+|     | because the static bus was sampled           |          | handshake that repeats continuously, and | the holding registers (run   |             |
+|     | mid-change. SWEEPS changing from 0011 to     |          | a core reset clears only the valid flag  | top-pins). The mixed set     |             |
+|     | 1100 could be read as 1111, which runs 15    |          | (mvpp_regs, commit 34a596e).             | itself is not simulated.     |             |
 |     | sweeps and more than 260,000 cycles a field. |          |                                          |                              |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
-| 12  | The link hold budget of 0.4 ns was below the | Moderate | A minimum delay of 0.75 ns at the fast   | Flat timing check (link hold | passed      |
-|     | plan's own skew, since 0.3 ns in a tile, 0.2 |          | corner on every tile output toward       | at the fast corner)          |             |
-|     | ns between roots, 0.13 ns of derate and 0.05 |          | another tile, exchange links included,   |                              |             |
-|     | ns of uncertainty make 0.68 ns plus the hold |          | set at the tile ports and met with delay |                              |             |
-|     | time. The exchange links gained nothing from |          | cells inside the tile.                   |                              |             |
-|     | the placement rule.                          |          |                                          |                              |             |
+| 12  | The link hold budget of 0.4 ns was below the | Moderate | A minimum delay of 0.75 ns at the fast   | Tile sign-off of the port    | passed      |
+|     | plan's own skew, since 0.3 ns in a tile, 0.2 |          | corner on every tile output toward       | budgets (run                 |             |
+|     | ns between roots, 0.13 ns of derate and 0.05 |          | another tile, exchange links included,   | tile-corner-rc), and flat    |             |
+|     | ns of uncertainty make 0.68 ns plus the hold |          | set in the tile's port constraints and   | timing check of link hold at |             |
+|     | time. The exchange links gained nothing from |          | sign-off budgets (commit 00ed878) and    | the fast corner (run         |             |
+|     | the placement rule.                          |          | met with delay cells inside the tile.    | top-pins)                    |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
 | 13  | The outcome of a framing error was           | Moderate | Framing rules for discarding until       | Testbench runs framing and   | passed      |
 |     | undefined, and a core reset in mid-field     |          | tuser, an early tuser, a missing tuser   | core_reset                   |             |
 |     | causes one, because the source goes on with  |          | after a complete field and a tlast       |                              |             |
 |     | a field that the core has abandoned.         |          | mismatch, with a status bit held until   |                              |             |
-|     |                                              |          | core reset.                              |                              |             |
+|     |                                              |          | core reset (mvpp_loader, commit          |                              |             |
+|     |                                              |          | 34a596e).                                |                              |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
-| 14  | SWEEPS = 0 had no defined result.            | Moderate | SWEEPS is a 4-bit register, and 0 runs   | Testbench run extremes       | passed      |
-|     |                                              |          | one sweep, in the sequencer, the         |                              |             |
-|     |                                              |          | register description and the model.      |                              |             |
+| 14  | SWEEPS = 0 had no defined result.            | Moderate | SWEEPS is a 4-bit register, and 0 runs   | Testbench run extremes (a    | passed      |
+|     |                                              |          | one sweep, in the sequencer (commit      | whole field at SWEEPS = 0)   |             |
+|     |                                              |          | 91c3c12), the register description and   |                              |             |
+|     |                                              |          | the model (commit 2b46cc3).              |                              |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
-| 15  | An APB write in the first cycle after        | Moderate | apb_pready stays 0 until the             | Testbench run apb_reset      | passed      |
-|     | presetn could be acknowledged while the      |          | synchronized reset is released, and the  |                              |             |
-|     | registers were still in reset, and lost.     |          | waiting access then completes.           |                              |             |
+| 15  | An APB write in the first cycle after        | Moderate | apb_pready stays 0 until one pclk cycle  | Testbench run apb_reset (a   | passed      |
+|     | presetn could be acknowledged while the      |          | after the synchronized reset is          | write that starts as presetn |             |
+|     | registers were still in reset, and lost.     |          | released, a write needs it, and the      | is released)                 |             |
+|     |                                              |          | waiting access then completes            |                              |             |
+|     |                                              |          | (mvpp_regs, commit 34a596e).             |                              |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
 
 The testbench results come from commit c6979dd, where all eight runs pass on the RTL with
 ``FIGURE field_cycles 218241``, the latency assertion holds in every sweep with at most 12 cycles
 (tile 3's west link), and ``tests/evaluators1.sh`` passes with at most 13 cycles and 206,899
-cycles a field.
+cycles a field. The bench check of the whole sign-off of run top-pins (commit e807a29, RTL of the
+freeze at commit 0066157) passes all eight runs again, with the same field time.
 
-The layout findings were judged on the routed top of run top-pins (commit e807a29) with the signed-off
-tile. Finding 7 passed, since sign-off's structure check found no undriven net and LVS of the top
-matched. Findings 9 and 12 passed in flat timing of both levels with their sign-off parasitics: all
-22 link groups hold at the fast corner (top to tile 0 with at least 0.132 ns, tile to tile with at
-least 0.874 ns), and the skew across all core registers is 0.649 ns at the slow corner and 0.361 ns
-at the fast corner. Finding 10 passed, since every SRAM input meets setup at the slow corner in
+The layout findings were judged on the routed top of run top-pins with the signed-off tile.
+Finding 7 passed, since sign-off's structure check found no undriven net and LVS of the top
+matched. Finding 9 passed in flat timing of both levels with their sign-off parasitics: all 22 link
+groups hold at the fast corner (top to tile 0 with at least 0.132 ns, tile to tile with at least
+0.874 ns), and the skew across all core registers is 0.649 ns at the slow corner and 0.361 ns at
+the fast corner. Finding 10 passed, since every SRAM input meets setup at the slow corner in
 sign-off and in flat timing (worst setup of the whole design +0.173 ns). Finding 8 failed the other
 way round from the review: the column is 52.8% full in the routed database (50.9% at placement)
 against the 52% target, after the clock tree, hold buffers and antenna diodes, while each tile is
-49.7% full.
+49.7% full (run tile-corner-rc). Both miss the rule that a routed figure must round to 52%. The
+tile and the column are being rebuilt at sizes derived from these routed cell areas (MVPP
+specification, section 5.2), and their utilization has not been measured yet.
+
+2. Findings 11 to 15
+====================
+
+The fixes of findings 11 to 15 are in the first issue of the specification (section 4.7, the
+SWEEPS rule of section 2.5 and the link hold budget of section 4.4) and of the interface (framing
+rules, ``apb_pready`` and the register map). The RTL that carries them came after, in commits
+34a596e (``mvpp_regs``, ``mvpp_loader``) and 91c3c12 (``mvpp_sequencer``), and the covering runs
+with the testbench in commit 2b46cc3. What each covering run shows, and what it leaves out, is
+given below.
+
+Finding 11. ``mvpp_regs`` gives the holding registers no reset and loads them only while the
+request and the synchronized acknowledge are both low. Run apb_reset holds ``presetn`` low for three
+pclk cycles while field 0 relaxes with SWEEPS = 3, which the reset returns to 12, the finding's
+change from 0011 to 1100. Field 0 keeps its set, and the next field runs with the reset values and
+a SWEEPS of 2 written after the reset, both compared block by block with the model. No run offers a
+field's first word while a reset set is crossing, so a mixed set is excluded by the structure of
+the crossing and not by simulation. Sign-off's crossing check confirmed that structure in run
+top-pins: the holding registers are qualified by the synchronized request.
+
+Finding 12. The tile's port constraints and sign-off budgets give every link output a minimum
+output delay of -0.75 ns from commit 00ed878, and the tile flow meets it with hold delay cells
+(1,327 of them in run tile-planned-size). The tile's whole sign-off, which times every link output
+against that budget, passed in run tile-corner-rc, and flat timing of both levels held all 22 link
+groups at the fast corner in run top-pins.
+
+Finding 13. Run framing offers two words before any tuser, which are discarded without an error,
+then cuts a field with an early tuser after five bands and 700 words, whose five complete bands are
+relaxed and sent. It inverts ``cand_tlast`` on four words of the next field, sends a word without
+tuser after that complete field, and follows it with two bands without tuser, which are discarded.
+STATUS reads 0 before the early tuser and FRAMING_ERROR from then to the end of the run. Run
+core_reset resets the core 500 words into band 10 of a field with a tlast error. It reads
+FRAMING_ERROR and BUSY set before the reset, FRAMING_ERROR clear and the other registers unchanged
+after it, and compares the field that follows with the model. A word that carries both
+``cand_tuser`` and ``cand_tlast`` is not exercised.
+
+Finding 14. The sequencer turns a SWEEPS of 0 into one sweep when a band starts, and the model does
+the same. Run extremes relaxes a whole field at SWEEPS = 0 and three bands at SWEEPS = 15 against
+the model, and reads back 255, 1023 and 15 after writing all ones to the three registers.
+
+Finding 15. ``apb_pready`` is a register that the synchronized APB reset clears and that rises one
+pclk cycle after the reset is released, and a write needs it. Run apb_reset releases ``presetn`` at
+a falling edge of pclk and starts a write of SWEEPS in the same cycle. The write waits for
+``apb_pready`` and lands after the reset: SWEEPS reads back 2, LAMBDA and THRESHOLD read their reset
+values, and the next field runs with that set.

@@ -39,9 +39,12 @@ interface, and the hand-off in MVPP integration notes.
 +------------------+------------------------------------------------------------+-----------+
 | Memories         | 13 single-port SRAMs, all in the top                       | 3.2       |
 +------------------+------------------------------------------------------------+-----------+
-| Cells, planned   | 17,000 a tile and 12,000 in the top                        | 5.2       |
+| Cells            | 14,285 a tile and 14,855 in the top at first synthesis     | 5.2       |
+|                  | (runs tile-evaluators-2 and top-first-synthesis), against  |           |
+|                  | 17,000 and 12,000 planned                                  |           |
 +------------------+------------------------------------------------------------+-----------+
-| Outline, planned | An L in a box of 4,700 x 1,600 um                          | 5.2       |
+| Outline          | An L in a box of 5,166.72 x 1,622.88 um, with tiles of     | 5.2       |
+|                  | 695.04 x 801.36 um                                         |           |
 +------------------+------------------------------------------------------------+-----------+
 
 
@@ -206,10 +209,11 @@ SRAMs, clock gates, synchronizers and clock repeaters are used only through the 
 ``mvpp_sram_512x64``, ``mvpp_sram_256x48``, ``mvpp_sram_256x32``, ``mvpp_clock_gate``,
 ``mvpp_sync`` and ``mvpp_clock_repeater``.
 
-``EVALUATORS`` in ``mvpp_pkg`` sets how many candidates a tile scores per cycle. The planned value
-is 2. The value 1 is a build variant, run through the same testbench, with half the evaluators,
-longer sweeps and a SWEEPS reset value of 6. The value is fixed after the first synthesis, at the
-one whose tile comes nearest 17,000 cells.
+``EVALUATORS`` in ``mvpp_pkg`` sets how many candidates a tile scores per cycle, and its value is 2.
+The value 1 is a build variant, run through the same testbench, with half the evaluators, longer
+sweeps and a SWEEPS reset value of 6. The value was to be fixed at the one whose tile came nearest
+the 17,000 cells planned. The first synthesis round gave 14,285 tile cells at 2 (run
+tile-evaluators-2) and 10,012 at 1 (run tile-evaluators-1), so the value stayed at 2.
 
 3.2 Memories
 ------------
@@ -240,8 +244,9 @@ rising-edge registers after edge t. The wrapper captures them on the falling edg
 samples them at edge t + 1, and the read data are in the read-data register after edge t + 2,
 where they stay until the next read. ``A_MEN`` is the request, ``A_WEN`` the request of a write and
 ``A_REN`` the request of a read. ``A_DLY`` is tied to 1, ``A_BM`` to all ones and the BIST inputs to
-their inactive values. Each memory has one port, so its users share it by a fixed table within
-each column slot (section 3.6).
+their inactive values. Each memory has one port. The loader writes a candidate bank only while its
+feeder does not read it, and the users of a vector memory or the boundary memory share its port by
+a fixed table that repeats every eight cycles.
 
 The loader writes the idle bank of the four stripes (A and B alternately) at up to one word a
 cycle. The feeder reads the relaxing bank of its stripe only, 8 words in an 8-cycle slot and 12 in
@@ -273,16 +278,17 @@ In band 33 row 2 is written with a zero entry for row 3.
 
 The boundary memory holds one entry a field column. Feeder k reads it for row -1 of its window and
 buffers in every sweep, and writes the row 3 vectors of its band in the last sweep, except in band
-33. The four feeders share the port by the fixed table below, within each column slot. Cycles 8 to
-11 of a 12-cycle slot are free.
+33. The four feeders share the port by the fixed table below, which repeats every eight cycles of
+the sequencer's free-running table counter (``table_cycle``). A band starts only on an even count.
 
-+------------+----------------------------------------------------+
-| Slot cycle | Access                                             |
-+============+====================================================+
-| 0 to 3     | Read by feeder 0 to 3                              |
-+------------+----------------------------------------------------+
-| 4 to 7     | Write by feeder 0 to 3, in the last sweep only     |
-+------------+----------------------------------------------------+
++-------------+----------------------------------------------------------------+
+| Table cycle | Access                                                         |
++=============+================================================================+
+| 0 to 3      | Read by feeder 0 to 3                                          |
++-------------+----------------------------------------------------------------+
+| 4 to 7      | Write by feeder 0 to 3 when it holds one (last sweep only),    |
+|             | otherwise a read by the same feeder                            |
++-------------+----------------------------------------------------------------+
 
 
 Every boundary entry is written in place, the entry of each stripe's first column included. That
@@ -569,21 +575,28 @@ by a maximum delay of one core clock period (8.474 ns) and has no hold check.
 
 No top-level net may cross a tile, so the tiles receive ``clk`` through four clock lines that enter
 tile 0's west edge. Each tile takes line 0 as its own clock and roots its tree there. It passes
-lines 1 to 3 through one ``mvpp_clock_repeater`` each to its east lines 0 to 2, and ties east line
-3 to 0. Line k therefore reaches tile k after k repeater stages. A stage, which is a tile crossing
-with its port buffers, takes about 0.36 ns at the slow corner and 0.19 ns at the fast corner for a
-615 um tile.
+lines 1 to 3 through one ``mvpp_clock_repeater`` (an ``sg13g2_buf_8``) each to its east lines 0
+to 2, and ties east line 3 to 0. Line k therefore reaches tile k after k repeater stages. A stage
+is one repeater followed by a tile pitch of wire, the tile width and one channel, which is
+695.04 + 10.08 = 705.12 um as built. The plan estimated a stage at about 0.36 ns at the slow corner and 0.19 ns at
+the fast corner, for a 615 um tile.
 
-The top delays line k by 3 - k stages built from the same buffers and the same wire length. Every
-line then passes three matched stages, so all four tile roots see nearly the same edge at both
-corners. A plain chain would put three stages, about 1.1 ns, between tile 0 and tile 3, beyond the
-skew limit. The top balances its own registers to the tiles' insertion delay.
+The top delays line k by 3 - k stages built from the same buffer and the same pitch of wire, and
+line 3 runs straight from the clock root to tile 0. The flow places these repeaters at the pitch it
+measures between tile 0 and tile 1 (``flow/top/cts_pre.tcl``). Every line then passes three matched
+stages, so all four tile roots see nearly the same edge at both corners. A plain chain would put
+three stages, about 1.1 ns, between tile 0 and tile 3, beyond the skew limit. The top balances its
+own registers to the tiles' insertion delay.
 
-The routed tile's crossing is about 0.07 ns faster than a top stage at the slow corner, so the
-matched lines alone leave tile 3's root 0.21 ns ahead of tile 0's. Each line is therefore trimmed
-by ``sg13g2_buf_8`` stages at its tile 0 pin to a common root time. The window for that time
-follows from the skew limit: the tiles' latest register may follow the top's earliest by at most
-0.7 ns, and the top's latest may follow the tiles' earliest by at most as much.
+Once routed, the stages do not match exactly. On the previous floorplan, with a 736.32 um pitch,
+flat timing of both levels with their sign-off parasitics found a tile crossing about 0.11 ns slower
+than a top stage, so tile 3's registers came last (run top-channel-r3). Each line is therefore
+trimmed by ``sg13g2_buf_8`` delay buffers at its tile 0 pin to a common root time. The clock tree
+step adds 4, 3, 2 and 2 buffers to lines 0 to 3 (``flow/top/cts_post.tcl``), and the ECO brings
+them to 6, 4, 4 and 4 (runs top-eco2 and top-pins). The window for the root time follows from the
+skew limit: the tiles' latest register may follow the top's earliest by at most 0.7 ns, and the
+top's latest may follow the tiles' earliest by at most as much. These counts come from the 736.32 um
+pitch. The lines at the 705.12 um pitch have not been timed yet.
 
 4.3 Skew
 --------
@@ -717,10 +730,11 @@ Every flip-flop is scanned, and every clock gate is the IHP scan clock gate, wit
 -----------
 
 The outline is an L. The four tiles abut in a row along the south edge, tile 0 in the west, with
-channels of 10 um between them (10.08 um, 21 placement sites, against a limit of 15 um). The top occupies a column west of the row,
-twice the row's height, and the motion estimator owns the notch north-east of the column, above
-the tiles. No top-level signal crosses a tile. A strip of top-level cells east of tile 3 ties its
-east inputs.
+channels of 10.08 um (21 placement sites) between them, against a limit of 15 um. Channels of the
+same width separate tile 0 from the column and tile 3 from a strip of top-level cells that ties its
+east inputs, and a margin of 10.08 um runs under the row. The top occupies a column west of the
+row, twice the row's height, and the motion estimator owns the notch north-east of the column,
+above the tiles. No top-level signal crosses a tile.
 
 The notch is kept free by placement, routing and fill blockages in the layout, and by the outline
 in the hand-off LEF.
@@ -728,29 +742,63 @@ in the hand-off LEF.
 5.2 Sizes
 ---------
 
-The sizes below are planned from the cell estimates at a utilization of 52% in each tile and in the
-column. Utilization is the area of standard cells and macros over the area of the region, as
-sign-off counts it. The first synthesis resets these values.
+Utilization is the area of standard cells and macros over the area of a region, with fill and
+decap cells left out and each cell counted in the region that holds its centre. The region is the
+core of a tile and, in the top, the column, from x = 0 to the column width over the full die
+height. A utilization given in whole percent is met when the routed figure rounds to it. The
+target of 52% is therefore met from 51.5% up to, but not including, 52.5%, in each tile and in the
+column, measured on the routed database. Before routing only the upper bound applies, because the
+clock tree, hold repair and antenna diodes still add cells. The floorplan check
+(``scripts/check_floorplan.tcl``) applies this rule at both levels.
 
-+----------------+------------------------------------------------+--------------+-------------------+
-| Region         | Content                                        | Area at 52%  | Planned size      |
-+================+================================================+==============+===================+
-| Tile           | 17,000 cells at about 15 um² = 0.255 mm²       | 0.49 mm²     | 615 x 800 um      |
-+----------------+------------------------------------------------+--------------+-------------------+
-| Column         | 1.53 mm² of SRAM and about 0.30 mm² of cells   | 3.52 mm²     | 2,200 x 1,600 um  |
-+----------------+------------------------------------------------+--------------+-------------------+
-| Tile row       | 4 tiles and 3 channels of 10 um                |              | 2,490 x 800 um    |
-+----------------+------------------------------------------------+--------------+-------------------+
-| Bounding box   | Column, a 10 um channel and the tile row       |              | 4,700 x 1,600 um  |
-+----------------+------------------------------------------------+--------------+-------------------+
-| Notch          | Owned by the motion estimator                  |              | 2,490 x 800 um    |
-+----------------+------------------------------------------------+--------------+-------------------+
+The sizes are derived from the routed cells of earlier runs at 52%, as the table below shows. Each
+is rounded to the 0.48 um site grid. The tile keeps the height of 801.36 um (212 rows of 3.78 um),
+which carries its 577 west pins at 1.26 um (section 5.4), and the column is twice the tile row in
+height.
+
++--------------+------------------------------------+--------------------------------------+--------------------------+
+| Region       | Content                            | Derivation                           | Size as built            |
++==============+====================================+======================================+==========================+
+| Tile core    | 282,881 um² of routed cells (run   | 282,881 / 0.52 / 793.80 = 685.3 um,  | 685.44 x 793.80 um       |
+|              | tile-corner-rc)                    | rounded to 1,428 sites               |                          |
++--------------+------------------------------------+--------------------------------------+--------------------------+
+| Tile die     | The core and pin margins of 4.80   | 685.44 + 2 x 4.80, 793.80 + 2 x 3.78 | 695.04 x 801.36 um,      |
+|              | um a side in x and 3.78 um in y    |                                      | 556,977 um²              |
++--------------+------------------------------------+--------------------------------------+--------------------------+
+| Tile row     | A channel to tile 0, four tiles    | 10.08 + 4 x (695.04 + 10.08) + 19.68 | 2,850.24 x 811.44 um     |
+|              | each followed by a channel, the    |                                      |                          |
+|              | tie strip and the south margin     |                                      |                          |
++--------------+------------------------------------+--------------------------------------+--------------------------+
+| Die height   | Twice the tile and its margin      | 2 x (801.36 + 10.08)                 | 1,622.88 um              |
++--------------+------------------------------------+--------------------------------------+--------------------------+
+| Column       | 1,533,707 um² of SRAM and 421,360  | 1,955,067 / 0.52 / 1,622.88 =        | 2,316.48 x 1,622.88 um   |
+|              | um² of cells (run top-pins)        | 2,316.7 um, rounded down to 4,826    |                          |
+|              |                                    | sites                                |                          |
++--------------+------------------------------------+--------------------------------------+--------------------------+
+| Die          | The column and the tile row        | 2,316.48 + 2,850.24                  | 5,166.72 x 1,622.88 um,  |
+|              |                                    |                                      | 8,384,967 um²            |
++--------------+------------------------------------+--------------------------------------+--------------------------+
+| Notch        | Above the tile row, owned by the   | Die width less the column, die       | 2,850.24 x 811.44 um     |
+|              | motion estimator                   | height less the tile row             |                          |
++--------------+------------------------------------+--------------------------------------+--------------------------+
 
 
-The SRAM area is 8 x 0.150 + 4 x 0.071 + 0.049 = 1.53 mm², from macro sizes of 784 x 191 um,
-596 x 119 um and 417 x 119 um. The scanned registers alone take about 0.16 mm² of the column's
-cells. The column grows in width rather than height, because the SRAM rows with their halos
-already take most of its 1,600 um.
+The die areas stay under the sign-off goals of 557,000 um² for the tile and 8,385,000 um² for the
+top. The SRAM area of 1,533,707 um² is that of eight candidate banks of 784.48 x 191.34 um, four
+vector memories of 596.48 x 118.78 um and the boundary memory of 416.64 x 118.78 um. The column
+grows in width rather than height, because the SRAM rows with their halos already take most of its
+1,622.88 um.
+
+The cell areas come from the previous floorplan, whose tile was 726.24 um wide and column
+2,280.96 um, and which the routed cells filled to 49.7% (run tile-corner-rc) and 52.8% (run
+top-pins), outside the rule above. With the same cell areas the new sizes give 51.99% in the tile
+and 52.01% in the column. The routed figures of the new floorplan are not available yet.
+
+The first sizes were planned from cell estimates: 17,000 cells a tile at about 15 um² each, and
+about 0.30 mm² of cells in the top, which gave a 615 x 800 um tile and an outline in a box of
+4,700 x 1,600 um. The first synthesis round gave 14,285 cells a tile at ``EVALUATORS`` = 2
+(201,082 um², run tile-evaluators-2, where the tile's first RTL had given 14,417) and 14,855 in the
+top (0.285 mm², 13,577 cells without buffers and ties, run top-first-synthesis).
 
 5.3 Macros
 ----------
@@ -771,30 +819,36 @@ adder trees.
 5.4 Pins
 --------
 
-Pins are placed by edge as below.
+Pins are placed by edge as below. Horizontal routing tracks are 0.42 um apart and vertical ones
+0.48 um.
 
-+----------------------------+----------------------------------------------------------------+
-| Edge                       | Pins                                                           |
-+============================+================================================================+
-| West edge of the column    | ``vec_*``, ``scan_en``, ``scan_mode``, ``scan_in``,            |
-|                            | ``scan_out``                                                   |
-+----------------------------+----------------------------------------------------------------+
-| North edge of the column   | ``pclk``, ``presetn``, ``apb_*``                               |
-+----------------------------+----------------------------------------------------------------+
-| Notch face of the column   | ``cand_*``, with ``clk`` and ``rst_n`` at its south end next   |
-|                            | to tile 0                                                      |
-+----------------------------+----------------------------------------------------------------+
-| Tile west edge             | 577 tile pins                                                  |
-+----------------------------+----------------------------------------------------------------+
-| Tile east edge             | 552 tile pins                                                  |
-+----------------------------+----------------------------------------------------------------+
++----------------------------+---------------------------------------------+--------+-------------------------+
+| Edge                       | Pins                                        | Layer  | Pitch                   |
++============================+=============================================+========+=========================+
+| West edge of the column    | ``vec_*`` (36), then ``scan_en``,           | Metal3 | 1.68 um (four tracks)   |
+|                            | ``scan_mode``, ``scan_in`` and ``scan_out`` |        |                         |
+|                            | (26)                                        |        |                         |
++----------------------------+---------------------------------------------+--------+-------------------------+
+| North edge of the column   | ``pclk``, ``presetn`` and ``apb_*`` (83)    | Metal2 | 1.92 um (four tracks)   |
++----------------------------+---------------------------------------------+--------+-------------------------+
+| Notch face of the column   | ``cand_*`` (68) at its north end, beside    | Metal3 | 1.68 um, with ``clk``   |
+|                            | the loader, and ``clk`` and ``rst_n`` at    |        | and ``rst_n`` 10.08 um  |
+|                            | its south end next to tile 0                |        | apart                   |
++----------------------------+---------------------------------------------+--------+-------------------------+
+| Tile west edge             | 577 tile pins                               | Metal3 | 1.26 um (three tracks)  |
++----------------------------+---------------------------------------------+--------+-------------------------+
+| Tile east edge             | 552 tile pins, each at the height of its    | Metal3 | 1.26 um or a multiple   |
+|                            | partner on the west edge                    |        |                         |
++----------------------------+---------------------------------------------+--------+-------------------------+
 
 
-Tile pins are on Metal3 at a pitch of 0.84 um (two tracks). A tile's east pin and its neighbour's
-matching west pin share a y coordinate, so every tile-to-tile net crosses its channel straight on
-one layer. The 577 west pins of a tile take 577 x 0.84 = 485 um of its 800 um edge. The top's pins
-are on Metal3 on the west edge and the notch face, and on Metal2 on the north edge. The flow writes
-the pin order of each level with the hand-off views (MVPP integration notes, section 9).
+The tile's west pins are centred on the edge. They span 576 x 1.26 = 725.76 um of the 801.36 um
+edge, from y = 37.80 um to 763.56 um, with the lanes kept together and the clock lines, reset and
+configuration between lanes 1 and 2. A tile's east pin takes the height of the west pin that it
+meets in the east neighbour, so every tile-to-tile net crosses its channel straight on Metal3. The
+floorplan check holds the tile's pins at least 1.26 um apart and the top's at least 0.84 um, and it
+accepts Metal2 as well as Metal3, although the flow places every tile pin on Metal3. The flow
+writes the pin order of each level with the hand-off views (MVPP integration notes, section 9).
 
 5.5 Layers and power grid
 -------------------------
@@ -871,15 +925,21 @@ port budgets are given in MVPP integration notes, section 5.
 +----------------------------+------------------------------------------------------+---------+
 | Field time                 | About 217,600 cycles, limit 236,000                  | 3.6     |
 +----------------------------+------------------------------------------------------+---------+
-| Tile cells                 | 17,000 planned, 34,000 in the sign-off limits        | 5.2     |
+| Tile cells                 | 17,000 planned, 14,285 at first synthesis (run       | 5.2     |
+|                            | tile-evaluators-2), limit 34,000                     |         |
 +----------------------------+------------------------------------------------------+---------+
-| Top cells                  | 12,000 planned, 24,000 in the sign-off limits        | 5.2     |
+| Top cells                  | 12,000 planned, 14,855 at first synthesis (run       | 5.2     |
+|                            | top-first-synthesis), limit 24,000                   |         |
 +----------------------------+------------------------------------------------------+---------+
-| Utilization                | 52% in each tile and in the column                   | 5.2     |
+| Utilization                | 52% in each tile and in the column, met from 51.5%   | 5.2     |
+|                            | up to, but not including, 52.5% when routed          |         |
 +----------------------------+------------------------------------------------------+---------+
-| Channels                   | 10 um, limit 15 um                                   | 5.1     |
+| Die areas                  | Tile 556,977 um² (goal 557,000), top 8,384,967 um²   | 5.2     |
+|                            | (goal 8,385,000)                                     |         |
 +----------------------------+------------------------------------------------------+---------+
-| Tile west edge             | 577 pins in 485 um of 800 um                         | 5.4     |
+| Channels                   | 10.08 um, limit 15 um                                | 5.1     |
++----------------------------+------------------------------------------------------+---------+
+| Tile west edge             | 577 pins at 1.26 um in 725.76 um of 801.36 um        | 5.4     |
 +----------------------------+------------------------------------------------------+---------+
 | Static IR drop             | 1.5% in the tile and 1.5% in the top, limit 3%       | 5.5     |
 +----------------------------+------------------------------------------------------+---------+

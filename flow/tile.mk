@@ -16,7 +16,7 @@ TILE_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 TILE_SETTING   = $(shell MAKEFLAGS= $(TILE_ORFS) --eval='tile-setting-%: ; @echo $$($$*)' tile-setting-$(1))
 
 .PHONY: tile-synth tile-floorplan tile-place tile-gp tile-cts tile-final \
-        tile-abstract tile-early tile-check-floorplan check-floorplan-selftest \
+        tile-abstract tile-early tile-check-floorplan check-floorplan-selftest tile-util-selftest \
         tile-picture tile-ci
 
 # ----------------------------------------------------------------------------
@@ -75,8 +75,9 @@ tile-abstract:
 # Checks before routing
 # ----------------------------------------------------------------------------
 
-TILE_CHECK_DB ?= $(TILE_RESULTS)/3_place.odb
-TILE_CHECK     = CHECK_TARGETS=flow/tile/targets.tcl \
+TILE_CHECK_DB      ?= $(TILE_RESULTS)/3_place.odb
+TILE_CHECK_TARGETS ?= flow/tile/targets.tcl
+TILE_CHECK          = CHECK_TARGETS=$(TILE_CHECK_TARGETS) \
                  MIN_ROUTING_LAYER=$(call TILE_SETTING,MIN_ROUTING_LAYER) \
                  MAX_ROUTING_LAYER=$(call TILE_SETTING,MAX_ROUTING_LAYER) \
                  openroad -no_init -exit scripts/check_floorplan.tcl
@@ -96,6 +97,20 @@ check-floorplan-selftest:
 	fi
 	grep -q "FAIL  pin pairs" $(TILE_WORK)/selftest/check.log
 	@echo "check-floorplan-selftest: the moved pin failed the pin pair check as it should"
+
+# The check must fail on the routed cells over the first tile's core,
+# 716.64 um wide, where they filled 49.7%.
+tile-util-selftest:
+	mkdir -p $(TILE_WORK)/selftest
+	{ cat flow/tile/targets.tcl; echo 'set targets(regions) {{core_716 4.80 3.78 721.44 797.58}}'; } \
+	  > $(TILE_WORK)/selftest/targets_716.tcl
+	if $(MAKE) --no-print-directory tile-check-floorplan TILE_CHECK_TARGETS=$(TILE_WORK)/selftest/targets_716.tcl \
+	     > $(TILE_WORK)/selftest/util.log 2>&1; then \
+	  echo "check_floorplan passed a tile under 51.5%"; exit 1; \
+	fi
+	grep "util core_716" $(TILE_WORK)/selftest/util.log
+	grep -q "^FAIL  util core_716 .* is under 51.5%" $(TILE_WORK)/selftest/util.log
+	@echo "tile-util-selftest: the wide core failed the utilization check as it should"
 
 TILE_EARLY_DB ?= $(TILE_RESULTS)/3_place.odb
 

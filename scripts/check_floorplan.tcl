@@ -119,6 +119,16 @@ if {[catch {
   }
   verdict placement $misses "[llength $cells] cells"
 
+  # Taps, the tree and repair fill the core up to detailed routing, so the
+  # lower bound is held on a routed database only.
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+
   foreach region $targets(regions) {
     if {$region eq "core"} {
       set name core
@@ -142,16 +152,20 @@ if {[catch {
     set region_area [expr {[um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
     set percent [expr {100.0 * $used / $region_area}]
     set misses {}
-    if {$percent > $targets(utilization_max)} {
-      lappend misses [format "%.1f%% is over %.1f%%" $percent $targets(utilization_max)]
+    # The upper bound is open: 52.5% no longer rounds to 52%.
+    if {$percent >= $targets(utilization_max)} {
+      lappend misses [format "%.2f%% is not under %.1f%%" $percent $targets(utilization_max)]
     }
-    if {$percent < $targets(utilization_min)} {
-      lappend misses [format "%.1f%% is under %.1f%%" $percent $targets(utilization_min)]
+    if {$routed && $percent < $targets(utilization_min)} {
+      lappend misses [format "%.2f%% is under %.1f%%" $percent $targets(utilization_min)]
     }
-    set figure [format "%.1f%% of %.0f um2" $percent $region_area]
+    set figure [format "%.2f%% of %.0f um2" $percent $region_area]
     if {$macro_area > 0} {
       append figure [format ", macros %.1f%% and cells %.1f%%" [expr {100.0 * $macro_area / $region_area}] \
         [expr {100.0 * ($used - $macro_area) / $region_area}]]
+    }
+    if {!$routed} {
+      append figure [format ", not routed, so the %.1f%% floor is not held" $targets(utilization_min)]
     }
     verdict "util $name" $misses $figure
   }

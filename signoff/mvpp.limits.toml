@@ -61,3 +61,7 @@ top_supply_layer = "TopMetal2" # top grid on Metal5, TopMetal1 and TopMetal2
 [[goal]]
 figure = "bench_field_cycles"  # from the workload's FIGURE field_cycles line
 max = 236000                   # one field within 2 ms at 118 MHz
+
+[[goal]]
+figure = "die_area_um2"        # bounding box of the L at 52% utilization in the tiles and in the column
+max = 8385000                  # tiles 694.9 um wide; column (1,533,707 um2 of SRAM + 421,360 um2 of cells, run top-pins) / 52% = 2,316.7 x 1,622.9 um

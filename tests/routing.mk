@@ -7,7 +7,7 @@ TOP_CHECK_WORK    ?= build/topcheck
 TOP_CHECK_RESULTS ?= build/top-flow/results/ihp-sg13g2/mvpp/base
 TOP_CHECK_DB      ?= $(TOP_CHECK_RESULTS)/3_place.odb
 TOP_CROSSINGS_DB  ?= $(TOP_CHECK_RESULTS)/../pins/6_final.odb
-TOP_CHECK_TARGETS := flow/top/targets.tcl
+TOP_CHECK_TARGETS ?= flow/top/targets.tcl
 
 # A flow setting as the top's config.mk and the platform give it
 TOP_CHECK_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -15,7 +15,7 @@ TOP_CHECK_ORFS     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                      WORK_HOME=$(abspath $(TOP_CHECK_WORK)/orfs)
 TOP_CHECK_SETTING  = $(shell MAKEFLAGS= $(TOP_CHECK_ORFS) --eval='top-setting-%: ; @echo $$($$*)' top-setting-$(1))
 
-.PHONY: top-check-floorplan top-check-floorplan-selftest top-crossings top-crossings-selftest
+.PHONY: top-check-floorplan top-check-floorplan-selftest top-util-selftest top-crossings top-crossings-selftest
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets
@@ -55,6 +55,20 @@ top-check-floorplan-selftest:
 	grep -q "^FAIL  chain file" $(TOP_CHECK_BAD).log
 	grep -qF "chain from scan_in[0] has" $(TOP_CHECK_BAD).log
 	@echo "top-check-floorplan-selftest: the SRAM, pin, tile and chain faults failed as they should"
+
+# The check must fail on the routed top's cells over the first column,
+# 2,280.96 um wide, where they filled 52.8%.
+top-util-selftest:
+	mkdir -p $(TOP_CHECK_WORK)/selftest
+	{ cat flow/top/targets.tcl; echo 'set targets(regions) {{column_2281 0.00 0.00 2280.96 1622.88}}'; } \
+	  > $(TOP_CHECK_WORK)/selftest/targets_2281.tcl
+	if $(MAKE) --no-print-directory top-check-floorplan TOP_CHECK_TARGETS=$(TOP_CHECK_WORK)/selftest/targets_2281.tcl \
+	     > $(TOP_CHECK_WORK)/selftest/util.log 2>&1; then \
+	  echo "check_floorplan passed a column over 52.5%"; exit 1; \
+	fi
+	grep "util column_2281" $(TOP_CHECK_WORK)/selftest/util.log
+	grep -q "^FAIL  util column_2281 .* is not under 52.5%" $(TOP_CHECK_WORK)/selftest/util.log
+	@echo "top-util-selftest: the narrow column failed the utilization check as it should"
 
 # ----------------------------------------------------------------------------
 # Channel crossings

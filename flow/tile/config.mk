@@ -26,10 +26,13 @@ export FLOW_SDC           = $(SDC_FILE)
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The height carries 577 west pins at 1.26 um. The width gives 568,868 um2 of
-# core, of which the routed cells take 49.7%, against the specification's 52%.
-export DIE_AREA           = 0 0 726.24 801.36
-export CORE_AREA          = 4.80 3.78 721.44 797.58
+# The height carries 577 west pins at 1.26 um. The width follows from the
+# routed cells of the first tile at full size (282,881 um2, run
+# tile-corner-rc): over 52% of the 793.80 um core height they need a core
+# 685.3 um wide, which the site grid (0.48 um) rounds to 1,428 sites, or
+# 685.44 um. The die adds 4.80 um each side for the pins: 695.04 x 801.36 um.
+export DIE_AREA           = 0 0 695.04 801.36
+export CORE_AREA          = 4.80 3.78 690.24 797.58
 export PRE_FLOORPLAN_TCL  = $(TILE_FLOW)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan_post.tcl
 export IO_CONSTRAINTS     = $(TILE_FLOW)/pins.tcl
@@ -57,10 +60,11 @@ export POST_RESIZE_TCL        = $(FLOW_COMMON)/place_repair.tcl
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 
-# At 100 um the tree builder drove the 16 leaf buffers of each lane's gated
-# tree from one buffer, twice the kit's fanout limit, because a lane's
-# registers stand within 100 um of their gate.
-export CTS_BUF_DISTANCE       = 50
+# At 50 um between buffers the tree took 702 sg13g2_buf_8 for 1,697
+# flip-flops (run tile-52, 16,558 um2). At 100 um the builder drives the 16
+# leaf buffers of a lane's gated tree from one buffer, which cts_post.tcl
+# splits to the kit's fanout limit of 8.
+export CTS_BUF_DISTANCE       = 100
 export POST_CTS_TCL           = $(TILE_FLOW)/cts_post.tcl
 
 # Estimates scaled to sign-off's slow and fast wire capacitance, and a hold

@@ -21,6 +21,14 @@ foreach object [concat [$block getInsts] [$block getNets]] {
 utl::info FLW 60 "$renamed clock tree names without brackets"
 
 # ----------------------------------------------------------------------------
+# Fanout of the tree
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_COMMON)/clock_fanout.tcl
+utl::info FLW 61 "[split_clock_fanout clkbuf* 8] tree buffers added for the fanout limit"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Useful skew
 # ----------------------------------------------------------------------------
 

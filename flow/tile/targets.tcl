@@ -8,8 +8,8 @@
 # ----------------------------------------------------------------------------
 
 set targets(design)           mvpp_tile
-set targets(utilization_max)  52.0
-set targets(utilization_min)  40.0
+set targets(utilization_max)  52.5
+set targets(utilization_min)  51.5
 set targets(regions)          {core}
 set targets(keepouts)         {}
 set targets(macro_orients)    {}

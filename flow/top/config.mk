@@ -57,13 +57,18 @@ export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_VIEWS)/gds/$(m).
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Die: the 2,280.96 um column, five 10.08 um channels, four tiles and the
-# 19.68 um tie strip east of tile 3, and twice the tile row in height. The
-# tile's size comes from its LEF. The rows stop short of the die edge, so
-# the Metal1 rails end inside the block.
-TILE_SIZE  := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TILE_LEF))
-DIE_WIDTH  := $(shell awk 'BEGIN {printf "%.2f", 2280.96 + 5 * 10.08 + 4 * $(word 1,$(TILE_SIZE)) + 19.68}')
-DIE_HEIGHT := $(shell awk 'BEGIN {printf "%.2f", 2 * ($(word 2,$(TILE_SIZE)) + 10.08)}')
+# Die: the column, five 10.08 um channels, four tiles and the 19.68 um tie
+# strip east of tile 3, and twice the tile row in height. The tile's size
+# comes from its LEF. The column takes the 13 SRAMs (1,533,707 um2) and the
+# top's cells (421,360 um2 routed in run top-pins) at 52% of the die height,
+# rounded down to the site grid. The rows stop short of the die edge, so the
+# Metal1 rails end inside the block.
+SRAM_AREA    := 1533707
+CELL_AREA    := 421360
+TILE_SIZE    := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(TILE_LEF))
+DIE_HEIGHT   := $(shell awk 'BEGIN {printf "%.2f", 2 * ($(word 2,$(TILE_SIZE)) + 10.08)}')
+COLUMN_WIDTH := $(shell awk 'BEGIN {printf "%.2f", int(($(SRAM_AREA) + $(CELL_AREA)) / 0.52 / $(DIE_HEIGHT) / 0.48) * 0.48}')
+DIE_WIDTH    := $(shell awk 'BEGIN {printf "%.2f", $(COLUMN_WIDTH) + 5 * 10.08 + 4 * $(word 1,$(TILE_SIZE)) + 19.68}')
 
 export DIE_AREA  = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 4.80 3.78 $(shell awk 'BEGIN {printf "%.2f %.2f", $(DIE_WIDTH) - 4.80, $(DIE_HEIGHT) - 3.78}')
@@ -102,12 +107,15 @@ export SKIP_REPORT_METRICS    = 1
 # The tile clock lines are placed by hand, and only the top's own clock
 # pins, behind clock_top_root, and pclk get a tree; cts_pre.tcl adds the
 # list of their nets (-clk_nets). CTS_ARGS replaces the common cluster,
-# distance and buffer settings, so they are repeated here.
+# distance and buffer settings, so they are repeated here. With a buffer
+# every 100 um the tree across the 2.3 mm column took 1,174 buffers and
+# 2.75 ns of insertion at the slow corner; at 250 um, 954 buffers and
+# 2.16 ns, with the same spread at global route (run top-tree-250).
 export PRE_CTS_TCL  = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export CTS_ARGS     = -sink_clustering_enable -repair_clock_nets \
                       -sink_clustering_size 8 -sink_clustering_max_diameter 40 \
-                      -distance_between_buffers 100 \
+                      -distance_between_buffers 250 \
                       -buf_list {sg13g2_buf_4 sg13g2_buf_8}
 
 # ----------------------------------------------------------------------------

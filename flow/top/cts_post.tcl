@@ -20,45 +20,8 @@ estimate_parasitics -placement
 # Fanout of the tree
 # ----------------------------------------------------------------------------
 
-# The tree builder leaves some buffers of the gated nets with more than
-# eight loads, over the kit's fanout limit. Their loads are taken in groups
-# of eight from west to east, and every group after the first moves to a
-# copy of the buffer beside it.
-set split 0
-foreach inst [$::balance::block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} {
-    continue
-  }
-  set output [$inst findITerm X]
-  set loads {}
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [list [[$iterm getInst] getBBox] $iterm]
-    }
-  }
-  if {[llength $loads] <= 8} {
-    continue
-  }
-  set loads [lsort -integer -index 0 [lmap load $loads {list [[lindex $load 0] xMin] [[lindex $load 0] yMin] [lindex $load 1]}]]
-  set input_net [[$inst findITerm A] getNet]
-  for {set first 8} {$first < [llength $loads]} {incr first 8} {
-    set name "[$inst getName]_split$first"
-    set copy [odb::dbInst_create $::balance::block [$inst getMaster] $name]
-    set net [odb::dbNet_create $::balance::block "${name}_net"]
-    $net setSigType CLOCK
-    [$copy findITerm A] connect $input_net
-    [$copy findITerm X] connect $net
-    set group [lrange $loads $first [expr {$first + 7}]]
-    foreach load $group {
-      [lindex $load 2] disconnect
-      [lindex $load 2] connect $net
-    }
-    $copy setLocation [lindex $group 0 0] [lindex $group 0 1]
-    $copy setPlacementStatus PLACED
-    incr split
-  }
-}
-utl::info FLW 66 "$split tree buffers added for the fanout limit"
+source $::env(FLOW_COMMON)/clock_fanout.tcl
+utl::info FLW 66 "[split_clock_fanout clkbuf* 8] tree buffers added for the fanout limit"
 
 # ----------------------------------------------------------------------------
 # Tile insertion from the views
@@ -217,28 +180,6 @@ dict for {gate times} $gated {
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Delay ahead of the top's tree
-# ----------------------------------------------------------------------------
-
-set root [$::balance::block findInst clock_top_root]
-set result [::balance::measure]
-::balance::report "before balance" $result
-set chain 0
-while {$chain < 60} {
-  set deficit [expr {[dict get $result slow tiles] - [dict get $result slow top]}]
-  if {$deficit <= $step / 2.0} {
-    break
-  }
-  lappend delays [::balance::add_delay [$root findITerm A] $delay_master "clock_top_delay$chain"]
-  incr chain
-  estimate_parasitics -placement
-  set previous [dict get $result slow top]
-  set result [::balance::measure]
-  set step [expr {[dict get $result slow top] - $previous}]
-}
-::balance::report "after $chain delay buffers at the root" $result
-
-# ----------------------------------------------------------------------------
 # Tile clock roots
 # ----------------------------------------------------------------------------
 
@@ -250,7 +191,8 @@ while {$chain < 60} {
 # to 3 followed tile 0's by 0.11, 0.18 and 0.33 ns, at about 0.11 ns a
 # buffer. Counts of 3, 2, 1 and 1 level them to within 0.04 ns, and one
 # more on every line moves the tiles 0.11 ns later, toward the top's
-# registers, which the routed tree spreads later than the tiles'.
+# registers, which the routed tree spreads later than the tiles'. The top's
+# tree is balanced against the tiles once the lines are complete.
 set line_delays {4 3 2 2}
 set line_master [[ord::get_db] findMaster sg13g2_buf_8]
 set tile0 [$::balance::block findInst u_tile0]
@@ -271,8 +213,33 @@ for {set k 0} {$k < 4} {incr k} {
     [expr {[dict get [::balance::at_pin $root_pin] slow] * 1e9}] \
     [expr {[dict get [::balance::at_pin $root_pin] fast] * 1e9}]]
 }
+
+# ----------------------------------------------------------------------------
+# Delay ahead of the top's tree
+# ----------------------------------------------------------------------------
+
+set root [$::balance::block findInst clock_top_root]
 set result [::balance::measure]
-::balance::report "after the line delays" $result
+::balance::report "before balance" $result
+set chain 0
+while {$chain < 60} {
+  set deficit [expr {[dict get $result slow tiles] - [dict get $result slow top]}]
+  if {$deficit <= $step / 2.0} {
+    break
+  }
+  # Line 3 starts on the root's own net, which the line delays left fixed.
+  set root_net [[$root findITerm A] getNet]
+  set kept [$root_net isDoNotTouch]
+  $root_net setDoNotTouch 0
+  lappend delays [::balance::add_delay [$root findITerm A] $delay_master "clock_top_delay$chain"]
+  $root_net setDoNotTouch $kept
+  incr chain
+  estimate_parasitics -placement
+  set previous [dict get $result slow top]
+  set result [::balance::measure]
+  set step [expr {[dict get $result slow top] - $previous}]
+}
+::balance::report "after $chain delay buffers at the root" $result
 
 # ----------------------------------------------------------------------------
 # SRAM clocks
@@ -318,8 +285,11 @@ foreach inst $delays {
 # Metal1 to Metal4, so clock wires that cross them detour, which the tree
 # builder does not see. A global route of the tree gives each leaf buffer
 # its arrival with the detours, and every leaf whose registers come more
-# than 0.4 ns ahead of the late end (the 98th percentile) gets delay
-# buffers ahead of it.
+# than 0.3 ns ahead of the late end (the 98th percentile) gets delay
+# buffers ahead of it. Against placement parasitics, global routing moved
+# single registers by -0.22 to +0.10 ns (2nd to 98th percentile), and the
+# routed top's ECO then delayed 410 leaves at a 0.35 ns target, so the
+# tree stage takes the bulk of that balance here.
 source $::env(TOP_FLOW)/fastroute.tcl
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing
@@ -352,7 +322,7 @@ dict for {pin corners} $pins {
 }
 set times [lsort -real $times]
 set late [lindex $times [expr {int(0.98 * ([llength $times] - 1))}]]
-set leaf_target [expr {$late - 0.4e-9}]
+set leaf_target [expr {$late - 0.3e-9}]
 set leaf_step 0.1e-9
 set leaf_buffers 0
 set leaves_moved 0

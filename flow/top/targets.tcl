@@ -7,14 +7,15 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Boxes are in um. The column is 2,280.96 um wide; the die, and so the
-# notch's east edge, follows the tile's width (726.24 um in this round). The
-# notch above the tile row belongs to the motion estimator.
+# Boxes are in um. The column is 2,316.48 um wide and the tile 695.04 um,
+# which puts the die's east edge at 5,166.72 um. The notch above the tile
+# row belongs to the motion estimator. A utilization in whole percent is met
+# when the routed figure rounds to it.
 set targets(design)           mvpp
-set targets(utilization_max)  52.0
-set targets(utilization_min)  40.0
-set targets(regions)          {{column 0.00 0.00 2280.96 1622.88}}
-set targets(keepouts)         {{notch 2280.96 811.44 5256.00 1622.88}}
+set targets(utilization_max)  52.5
+set targets(utilization_min)  51.5
+set targets(regions)          {{column 0.00 0.00 2316.48 1622.88}}
+set targets(keepouts)         {{notch 2316.48 811.44 5166.72 1622.88}}
 
 # Facing SRAM pairs: the lower macro is mirrored so that both rows of pins
 # meet in the channel between them.
@@ -49,9 +50,9 @@ set targets(crossing_layer)   Metal3
 # ----------------------------------------------------------------------------
 
 # The notch face is the column's east edge above the tile row, inside the
-# die's bounding box: x = 2280.96 um, y from 811.44 to 1622.88 um.
+# die's bounding box: x = 2316.48 um, y from 811.44 to 1622.88 um.
 set targets(pin_sides)        {west north notch}
-set targets(face,notch)       {2280.96 811.44 2280.96 1622.88}
+set targets(face,notch)       {2316.48 811.44 2316.48 1622.88}
 set targets(pin_edges) {
   cand_*    notch
   clk       notch
