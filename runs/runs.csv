@@ -65,3 +65,7 @@ top-eco2,mvpp,eco,0.049,0,0.064,0,see record,420654,22391,ed04a23,top/eco-and-si
 top-eco3,mvpp,eco,0.046,0,0.071,0,not run,,,e807a29,top/electrical-eco.rst
 top-pins-repair,mvpp,eco,-0.259,-0.591,0.101,0,not run,,,uncommitted,top/electrical-eco.rst
 top-pins,mvpp,signoff,0.173,0,0.101,0,0,421360,22441,e807a29,top/electrical-eco.rst
+tile-52,mvpp_tile,grt,-0.434,-34.1,,0,not run,286780,,uncommitted,tile/outline-52.rst
+tile-52,mvpp_tile,signoff-partial,0.089,0,0.040,0,0,287009,19828,uncommitted,tile/outline-52.rst
+tile-52-d100,mvpp_tile,grt,-0.390,-32.4,,0,not run,282257,,uncommitted,tile/outline-52.rst
+tile-52-final,mvpp_tile,signoff,0.117,0,0.042,0,0,282502,19612,06beda4,tile/outline-52.rst

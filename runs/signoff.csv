@@ -18,16 +18,16 @@ mvpp,wire_length_um,2.49656e+06
 mvpp_tile,bench_field_cycles,218241
 mvpp_tile,bench_field_end_ns,3.60059e+06
 mvpp_tile,bench_field_start_ns,1.75122e+06
-mvpp_tile,cell_area_um2,282881
-mvpp_tile,core_area_um2,568869
-mvpp_tile,die_area_um2,581980
+mvpp_tile,cell_area_um2,282502
+mvpp_tile,core_area_um2,544102
+mvpp_tile,die_area_um2,556977
 mvpp_tile,excepted_endpoints,12
 mvpp_tile,exceptions,6
-mvpp_tile,hold_slack_ns,0.010415
+mvpp_tile,hold_slack_ns,0.041883
 mvpp_tile,max_delays_ns,0.6
 mvpp_tile,period_ns,8.474
-mvpp_tile,power_mw,18.6807
-mvpp_tile,setup_slack_ns,0.11498
+mvpp_tile,power_mw,17.7473
+mvpp_tile,setup_slack_ns,0.116759
 mvpp_tile,synth_cells,14438
 mvpp_tile,timed_endpoints,7859
-mvpp_tile,wire_length_um,1.15786e+06
+mvpp_tile,wire_length_um,1.13529e+06

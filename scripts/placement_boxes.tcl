@@ -16,6 +16,7 @@ set die [$block getDieArea]
 puts $out "die [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]"
 
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set name [$inst getName]
   set flow_cell {^(clk[a-z]+|hold|place|input|output|fanout|rebuffer|delaybuf|split|wire)}
   if {![regexp $flow_cell $name -> group]} {

@@ -290,8 +290,11 @@ foreach inst $delays {
 # single registers by -0.22 to +0.10 ns (2nd to 98th percentile), and the
 # routed top's ECO then delayed 410 leaves at a 0.35 ns target, so the
 # tree stage takes the bulk of that balance here.
+# This route only gives the arrivals. A few edges at the mouths of the
+# vector channels stay over capacity until the flow's own global route
+# (15 of 1.8 million edges here), so congestion is allowed.
 source $::env(TOP_FLOW)/fastroute.tcl
-global_route -congestion_iterations 30
+global_route -congestion_iterations 10 -allow_congestion
 estimate_parasitics -global_routing
 
 proc ::balance::leaf_of {pin} {
