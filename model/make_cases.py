@@ -8,6 +8,7 @@ import argparse
 import os
 import random
 import sys
+from dataclasses import replace
 
 import numpy as np
 
@@ -40,7 +41,11 @@ SETTLE_CYCLES = 400
 OP = dict(END=0x00, SEND=0x01, SEND_BARE=0x02, WORD=0x03, FLIP=0x04, WRITE=0x05,
           READ=0x06, WAIT=0x07, EXPECT=0x08, MEASURE=0x09, CORE_RESET=0x0A,
           APB_RESET=0x0B, SOURCE_GAPS=0x0C, SINK_READY=0x0D, SINK_STALL=0x0E,
-          DRAIN=0x0F, POLL=0x10, WATCHDOG=0x11, RESET_SWEEP=0x12)
+          DRAIN=0x0F, POLL=0x10, WATCHDOG=0x11, RESET_SWEEP=0x12, RESET_VALUE=0x13)
+
+# Flags in entry c of READ and EXPECT
+BUILD_RESET = 1 << 33
+RESET_SHIFT = 40
 
 REGISTER_NAMES = {LAMBDA: "LAMBDA", THRESHOLD: "THRESHOLD", SWEEPS: "SWEEPS", STATUS: "STATUS"}
 
@@ -408,25 +413,32 @@ class Cases:
 
 
 class Run:
-    def __init__(self, cases, name, sweeps_reset=model.SWEEPS_RESET):
+    """A run script. SWEEPS stands at None from an APB reset until it is
+    written, because its reset value is the build's; a field that takes it
+    gets one expected table for each value in model.SWEEPS_RESETS, and the
+    testbench keeps the one that matches its build."""
+
+    def __init__(self, cases, name):
         self.cases = cases
         self.name = name
         self.ops = []
         self.loader = model.Loader()
-        self.sweeps_reset = sweeps_reset
         self.registers = {}
         self.reset_registers()
         self.cycles_since_write = SETTLE_CYCLES
         self.starts = []          # (op position, loaded field index, measured, field name)
         self.measure_next = False
         self.flips = set()
+        self.expectations = []
+        for evaluators, sweeps in model.SWEEPS_RESETS.items():
+            self.op("RESET_VALUE", evaluators, sweeps,
+                    note=f"SWEEPS resets to {sweeps} with EVALUATORS = {evaluators}")
 
     def op(self, name, a=0, b=0, c=0, note=""):
         self.ops.append([OP[name], a, b, c, note])
 
     def reset_registers(self):
-        self.registers = {LAMBDA: model.LAMBDA_RESET, THRESHOLD: model.THRESHOLD_RESET,
-                          SWEEPS: self.sweeps_reset}
+        self.registers = {LAMBDA: model.LAMBDA_RESET, THRESHOLD: model.THRESHOLD_RESET, SWEEPS: None}
 
     def config(self):
         return Config(self.registers[LAMBDA], self.registers[THRESHOLD], self.registers[SWEEPS])
@@ -483,10 +495,15 @@ class Run:
 
     def read(self, address, expected=None, mask=0xFFFFFFFF, note=""):
         error = address not in REGISTER_NAMES
+        flags = int(error) << 32
         if expected is None:
             expected = self.registers.get(address, 0)
         name = REGISTER_NAMES.get(address, "unmapped")
-        self.op("READ", address, expected, mask | int(error) << 32,
+        if expected is None:
+            expected = 0
+            flags |= BUILD_RESET
+            note = f"{note} of the build" if note else "the build's reset value"
+        self.op("READ", address, expected, mask | flags,
                 f"{name}, {note}" if note else f"{name} reads {expected:#x} under {mask:#x}")
         self.elapse(8)
 
@@ -508,11 +525,18 @@ class Run:
 
     # Timing, resets and flow control
 
-    def wait(self, cycles, note=""):
-        self.op("WAIT", cycles, note=note or f"{cycles} cycles")
+    def wait(self, cycles, note="", one_evaluator=0):
+        """one_evaluator, where given, replaces cycles on a build with one
+        evaluator a tile and must not be shorter."""
+        assert not one_evaluator or one_evaluator >= cycles
+        note = note or f"{cycles} cycles"
+        if one_evaluator:
+            note += f", {one_evaluator} cycles with one evaluator"
+        self.op("WAIT", cycles, one_evaluator, note=note)
         self.elapse(cycles)
 
     def core_reset(self, cycles, junk, read_address):
+        assert self.registers[read_address] is not None, f"{self.name}: read after a core reset needs a written value"
         self.op("CORE_RESET", cycles, junk, read_address | self.registers[read_address] << 32,
                 f"rst_n low {cycles} cycles, word {junk:#x} offered throughout, "
                 f"{REGISTER_NAMES[read_address]} read in the first pclk cycle after")
@@ -553,20 +577,37 @@ class Run:
 
     def finish(self):
         self.op("END")
-        # Each field's expectation is queued just before the word that starts it
-        expectations = []
         for position, index, measure, field_name in self.starts:
             loaded = self.loader.fields[index]
             words = self.cases.fields[field_name][1]
             assert loaded.words == words[:len(loaded.words)], f"{self.name}: field {index} is not a prefix of {field_name}"
-            output = model.expected_output(loaded)
-            table = self.cases.table(field_name, loaded.config, output)
+            if loaded.config.sweeps is None:
+                for sweeps in model.SWEEPS_RESETS.values():
+                    resolved = replace(loaded, config=replace(loaded.config, sweeps=sweeps))
+                    self.expectations.append([position, index, measure, field_name, resolved, sweeps, None])
+            else:
+                self.expectations.append([position, index, measure, field_name, loaded, None, None])
+        return self
+
+    def number_tables(self, reset_values):
+        """Expected tables of the fields relaxed with a fixed SWEEPS or with
+        one of reset_values."""
+        for expectation in self.expectations:
+            _, _, _, field_name, loaded, sweeps, _ = expectation
+            if sweeps in reset_values:
+                output = model.expected_output(loaded)
+                expectation[6] = (self.cases.table(field_name, loaded.config, output), len(output))
+
+    def place_expectations(self):
+        # Each field's expectation is queued just before the word that starts it
+        for position, index, measure, field_name, loaded, sweeps, (table, count) in reversed(self.expectations):
+            c = count | int(measure) << 32
             note = (f"field {index}: {field_name}, {loaded.complete_bands()} bands, {loaded.config}"
                     + (", measured" if measure else ""))
-            expectations.append((position, [OP["EXPECT"], table, index, len(output) | int(measure) << 32, note]))
-        for position, expectation in reversed(expectations):
-            self.ops.insert(position, expectation)
-        return self
+            if sweeps is not None:
+                c |= BUILD_RESET | sweeps << RESET_SHIFT
+                note += f", if the build's SWEEPS reset value is {sweeps}"
+            self.ops.insert(position, [OP["EXPECT"], table, index, c, note])
 
     def text(self):
         lines = [HEADER, f"// Run {self.name}: op a b c, see tb/mvpp_tb.sv for the operations"]
@@ -580,8 +621,8 @@ class Run:
 # Runs
 # ----------------------------------------------------------------------------
 
-def run_workload(cases, sweeps_reset=model.SWEEPS_RESET, name="workload"):
-    run = Run(cases, name, sweeps_reset)
+def run_workload(cases):
+    run = Run(cases, "workload")
     run.watchdog(700_000)
     run.read(STATUS, 0)
     run.send("motion")
@@ -734,7 +775,14 @@ def run_extremes(cases):
 # its results for those words follow within ten cycles. A reset every second
 # cycle across both leaves each row of tile 1's west exchange register, and
 # its valid bit, in flight at one of them.
+#
+# With one evaluator band 1 starts later, because band 0 then relaxes more
+# slowly than band 1 loads, and sweep 1 takes 60 slots of 16. Its waits were
+# found in a simulation that printed tile 1's state at each reset: 1077 to
+# 1093 put each row of tile 1's west exchange register of sweep 2 in flight
+# at one of the resets, with the valid bit of row 0.
 RESET_EDGE_WAITS = range(770, 788, 2)
+RESET_EDGE_WAITS_ONE = range(1077, 1095, 2)
 
 
 def run_stripe_edge(cases):
@@ -761,9 +809,9 @@ def run_stripe_edge(cases):
     # Core resets while tile 1 scores column 0 of an even sweep, each followed
     # by a field whose column 59 would see any vector that survived it
     run.configure(64, 1023, 2)
-    for wait in RESET_EDGE_WAITS:
+    for wait, wait_one in zip(RESET_EDGE_WAITS, RESET_EDGE_WAITS_ONE):
         run.send("reset_edge")
-        run.wait(wait, "into column 0 of sweep 2 of band 1")
+        run.wait(wait, "into column 0 of sweep 2 of band 1", wait_one)
         run.core_reset(4, 0x0BADC0DE0BADC0DE, SWEEPS)
     run.send("reset_edge", 0, BAND_WORDS)
     run.drain()
@@ -799,8 +847,15 @@ def main():
                     "stripe-edge pairs that swap vectors every sweep; band 33 row 2 tests the missing row 3")
 
     runs = [run_workload(cases), run_backpressure(cases), run_framing(cases), run_core_reset(cases),
-            run_apb_reset(cases), run_config_change(cases), run_extremes(cases), run_stripe_edge(cases),
-            run_workload(cases, 6, "workload_e1")]
+            run_apb_reset(cases), run_config_change(cases), run_extremes(cases), run_stripe_edge(cases)]
+
+    # The two-evaluator build's tables first, then the other builds'
+    for run in runs:
+        run.number_tables({None, model.SWEEPS_RESET})
+    for run in runs:
+        run.number_tables(set(model.SWEEPS_RESETS.values()) - {model.SWEEPS_RESET})
+    for run in runs:
+        run.place_expectations()
 
     for name, (number, words, description) in cases.fields.items():
         write_file(os.path.join(arguments.out, f"field_{number}.hex"),

@@ -26,7 +26,10 @@ CANDIDATE_BITS = DX_BITS + DY_BITS + COST_BITS
 
 LAMBDA_RESET = 16
 THRESHOLD_RESET = 128
-SWEEPS_RESET = 12
+
+# SWEEPS reset value by evaluators per tile
+SWEEPS_RESETS = {2: 12, 1: 6}
+SWEEPS_RESET = SWEEPS_RESETS[2]
 
 # Neighbour n as (row offset, column offset): NW, N, NE, W, E, SW, S, SE
 NEIGHBOURS = ((-1, -1), (-1, 0), (-1, 1), (0, -1), (0, 1), (1, -1), (1, 0), (1, 1))

@@ -45,9 +45,12 @@ module mvpp_tb;
   //   03  WORD         tdata            bit 0 tuser, bit 1 tlast
   //   04  FLIP         field word       (tlast inverted on it in the next send)
   //   05  WRITE        address          data                pslverr expected
-  //   06  READ         address          data expected       mask, pslverr expected in bit 32
-  //   07  WAIT         clk cycles
-  //   08  EXPECT       expected table   field number        word count, measured in bit 32
+  //   06  READ         address          data expected       mask, pslverr expected in bit 32,
+  //                                                          bit 33 expects SWEEPS_DEFAULT instead
+  //   07  WAIT         clk cycles       clk cycles with EVALUATORS = 1 where not 0
+  //   08  EXPECT       expected table   field number        word count, measured in bit 32,
+  //                                                          bit 33 skips it unless bits 47:40
+  //                                                          equal SWEEPS_DEFAULT
   //   09  MEASURE      (field_cycles starts at the next accepted candidate word)
   //   0a  CORE_RESET   clk cycles       word offered        address read in the first pclk cycle after,
   //                                                          its value in bits 63:32
@@ -59,9 +62,15 @@ module mvpp_tb;
   //   10  POLL         address          value               mask
   //   11  WATCHDOG     clk cycles
   //   12  RESET_SWEEP  releases         clk cycles low      tuser word offered
+  //   13  RESET_VALUE  EVALUATORS       SWEEPS reset value
   //
   // Field table N is tests/cases/field_N.hex and expected table N is
   // tests/cases/expect_N.hex ({tuser, tlast, tdata[19:0]} a line).
+  //
+  // The SWEEPS reset value depends on the build, so a field relaxed with it
+  // has one EXPECT for each value that the specification allows, and the
+  // run keeps the one for SWEEPS_DEFAULT. RESET_VALUE gives the
+  // specification's value for each EVALUATORS, which the build must match.
 
   localparam logic [7:0] OP_END         = 8'h00;
   localparam logic [7:0] OP_SEND        = 8'h01;
@@ -82,6 +91,7 @@ module mvpp_tb;
   localparam logic [7:0] OP_POLL        = 8'h10;
   localparam logic [7:0] OP_WATCHDOG    = 8'h11;
   localparam logic [7:0] OP_RESET_SWEEP = 8'h12;
+  localparam logic [7:0] OP_RESET_VALUE = 8'h13;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -264,22 +274,52 @@ module mvpp_tb;
   // Loading
   // ---------------------------------------------------------------------------
 
+  function automatic bit expect_kept(input logic [63:0] c);
+    return !c[33] || c[47:40] == SWEEPS_DEFAULT;
+  endfunction
+
   task automatic load_case();
     string path;
     bit    field_used [0:FIELD_SLOTS-1];
     bit    table_used [0:EXPECT_SLOTS-1];
+    int    field_expects [int];
+    bit    reset_given;
 
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");
     path = {"tests/cases/", test_name, ".hex"};
-    if (EVALUATORS == 1 && file_exists({"tests/cases/", test_name, "_e1.hex"}))
-      path = {"tests/cases/", test_name, "_e1.hex"};
     if (!file_exists(path))
       fail({"missing run script ", path});
     foreach (script[i])
       script[i] = '0;
     $readmemh(path, script);
-    $display("run %s: script %s, EVALUATORS %0d", test_name, path, EVALUATORS);
+    $display("run %s: script %s, EVALUATORS %0d, SWEEPS reset value %0d", test_name, path, EVALUATORS,
+             SWEEPS_DEFAULT);
+
+    // The build's SWEEPS reset value against the specification's
+    reset_given = 1'b0;
+    for (int i = 0; i < SCRIPT_ENTRIES; i += 4)
+      if (script[i][7:0] == OP_RESET_VALUE && script[i+1] == EVALUATORS) begin
+        reset_given = 1'b1;
+        if (script[i+2] != SWEEPS_DEFAULT)
+          fail($sformatf("SWEEPS_DEFAULT is %0d, but the specification gives %0d for EVALUATORS = %0d",
+                         SWEEPS_DEFAULT, script[i+2], EVALUATORS));
+      end
+    if (!reset_given)
+      fail($sformatf("the script gives no SWEEPS reset value for EVALUATORS = %0d", EVALUATORS));
+
+    // Exactly one expectation of each field is kept
+    for (int i = 0; i < SCRIPT_ENTRIES; i += 4)
+      if (script[i][7:0] == OP_EXPECT) begin
+        if (!field_expects.exists(int'(script[i+2])))
+          field_expects[int'(script[i+2])] = 0;
+        if (expect_kept(script[i+3]))
+          field_expects[int'(script[i+2])]++;
+      end
+    foreach (field_expects[f])
+      if (field_expects[f] != 1)
+        fail($sformatf("field %0d has %0d expectations for a SWEEPS reset value of %0d", f, field_expects[f],
+                       SWEEPS_DEFAULT));
 
     foreach (field_used[i])
       field_used[i] = 1'b0;
@@ -291,7 +331,7 @@ module mvpp_tb;
           fail($sformatf("script entry %0d names field table %0d", i / 4, script[i+1]));
         field_used[script[i+1]] = 1'b1;
       end
-      if (script[i][7:0] == OP_EXPECT) begin
+      if (script[i][7:0] == OP_EXPECT && expect_kept(script[i+3])) begin
         if (script[i+1] >= EXPECT_SLOTS || script[i+3][31:0] > EXPECT_SLOT)
           fail($sformatf("script entry %0d names expected table %0d", i / 4, script[i+1]));
         table_used[script[i+1]] = 1'b1;
@@ -732,16 +772,16 @@ module mvpp_tb;
         OP_READ: begin
           wait (!apb_busy);
           apb_busy = 1'b1;
-          apb_read(a[11:0], b[31:0], c[31:0], c[32], 1'b0);
+          apb_read(a[11:0], c[33] ? 32'(SWEEPS_DEFAULT) : b[31:0], c[31:0], c[32], 1'b0);
           apb_busy = 1'b0;
         end
         OP_WAIT: begin
           align_clk();
-          repeat (int'(a))
+          repeat ((EVALUATORS == 1 && b != 0) ? int'(b) : int'(a))
             @(negedge clk);
           last_progress = cycle;
         end
-        OP_EXPECT: begin
+        OP_EXPECT: if (expect_kept(c)) begin
           if ((segment_tail + 1) % SEGMENTS == segment_head)
             fail("too many expected segments queued");
           segment_table[segment_tail] = int'(a);
@@ -781,6 +821,7 @@ module mvpp_tb;
           watchdog_limit = longint'(a);
         OP_RESET_SWEEP:
           reset_sweep(int'(a), int'(b), c);
+        OP_RESET_VALUE: ;
         default:
           fail($sformatf("script entry %0d: unknown operation 0x%02h", i / 4, op));
       endcase

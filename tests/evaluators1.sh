@@ -1,14 +1,14 @@
 #!/usr/bin/env bash
 # ============================================================================
 # evaluators1.sh
-# Testbench workload on the EVALUATORS = 1 build
+# Every testbench run on the EVALUATORS = 1 build
 # ============================================================================
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
 PYTHON=${PYTHON:-python3}
 JOBS=${JOBS:-4}
-work=build/verification/ev1
+work=${1:-build/verification/ev1}
 sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 fail() {
@@ -41,12 +41,18 @@ print(bench["top"])
 print(" ".join(design["files"]))
 print(" ".join(bench["files"]))
 print(" ".join(design["macros"]))
+print(design["clocks"][0]["period_ns"])
+for plusargs in bench["plusargs"]:
+    print(plusargs)
 PY
 )
 bench_top=${design[0]}
 read -r -a rtl_files <<< "${design[1]}"
 read -r -a bench_files <<< "${design[2]}"
 read -r -a macros <<< "${design[3]}"
+period_ns=${design[4]}
+runs=("${design[@]:5}")
+[ "${#runs[@]}" -gt 0 ] || fail "no bench runs in design.json"
 
 sources=()
 for file in "${rtl_files[@]}"; do
@@ -111,12 +117,32 @@ verilator --binary --timing -j "$JOBS" --timescale 1ns/1ps -Wno-fatal -Wno-lint 
   "$cells" "${sources[@]}" "${bench_files[@]}" > "$work/build.log" 2>&1 \
   || { tail -20 "$work/build.log"; fail "build failed, see $work/build.log"; }
 
-timeout 900 "$work/obj/$bench_top" +test=workload +period_ns=8.474 > "$work/workload.log" 2>&1 || true
-grep -E '^(FIGURE|run )' "$work/workload.log" || true
-last=$(grep -v '^- ' "$work/workload.log" | tail -1)
-if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$work/workload.log"; then
-  grep -E 'ERROR' "$work/workload.log" | head -20 || true
-  fail "workload did not pass, see $work/workload.log"
-fi
-echo "evaluators1: workload passed with EVALUATORS = 1"
-echo "1 passed, 0 failed"
+# Each run as sign-off runs it, from the project's root with the first
+# clock's period last. A run passes on a last line of BENCH PASS with no
+# BENCH FAIL, $error or failed assertion.
+run_one() {
+  local plusargs=$1
+  local name log
+  name=$(echo "$plusargs" | sed -E 's/^\+//; s/ \+/,/g')
+  log=$work/$name.log
+  # shellcheck disable=SC2086
+  timeout 900 "$work/obj/$bench_top" $plusargs +period_ns="$period_ns" > "$log" 2>&1 || true
+  if [ "$(grep -v '^- ' "$log" | tail -1)" = "BENCH PASS" ] \
+     && ! grep -Eq 'BENCH FAIL|%Error|Assertion failed' "$log"; then
+    echo "pass $name: $(grep -E '^run ' "$log" | tail -1)"
+  else
+    echo "FAIL $name: $(grep -E 'ERROR|%Error' "$log" | head -1), see $log"
+  fi
+}
+
+export -f run_one
+export work bench_top period_ns
+printf '%s\n' "${runs[@]}" | xargs -P "$JOBS" -I{} bash -c 'run_one "$1"' _ {} > "$work/results.txt"
+
+sort -k2 "$work/results.txt"
+grep -h '^FIGURE' "$work/test=workload.log" 2>/dev/null || true
+passed=$(grep -c '^pass ' "$work/results.txt" || true)
+failed=$(( ${#runs[@]} - passed ))
+echo "evaluators1: $passed of ${#runs[@]} runs passed with EVALUATORS = 1"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

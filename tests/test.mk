@@ -3,11 +3,12 @@
 # Reference model, generated cases and testbench checks
 # ============================================================================
 
-PYTHON         ?= python3
-CASES_FRESH    := build/verification2/cases
-XCHECK_RTL     ?= rtl
-XCHECK_RUN     := build/verification2/xcheck
-XCHECK_BROKEN  := build/verification2/xcheck-selftest
+PYTHON          ?= python3
+CASES_FRESH     := build/verification2/cases
+EVALUATORS1_RUN ?= build/verification/ev1
+XCHECK_RTL      ?= rtl
+XCHECK_RUN      := build/verification2/xcheck
+XCHECK_BROKEN   := build/verification2/xcheck-selftest
 
 .PHONY: model cases cases-check evaluators1 xcheck xcheck-selftest
 
@@ -24,8 +25,9 @@ cases-check:
 	diff <(cd tests/cases && ls *.hex) <(cd $(CASES_FRESH) && ls *.hex)
 	for file in $(CASES_FRESH)/*.hex; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
 
+# Every bench run on a copy of the RTL with one evaluator a tile
 evaluators1:
-	PYTHON=$(PYTHON) bash tests/evaluators1.sh
+	PYTHON=$(PYTHON) bash tests/evaluators1.sh $(EVALUATORS1_RUN)
 
 # Four-state run in Icarus: no unknown output after reset
 xcheck:

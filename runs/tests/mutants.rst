@@ -1,0 +1,253 @@
+Mutant survivors, one-evaluator runs and coverage
+=================================================
+
+The mutant and coverage checks of both levels were run on the testbench as
+it stood (``signoff run ... --only coverage,mutants -j 4``, runs
+``mut_tile`` and ``mut_top``). The tile caught
+27 of 30 mutants over all modules and 19 of 20 in control logic, and the top
+28 of 30 and 16 of 20. Every survivor was read in the mutated netlist and
+traced through the RTL. None of them can be told apart at the top's ports,
+so no new test kills one. The testbench and the case generator were then
+changed so that every bench run also runs on the EVALUATORS = 1 build.
+All run folders named below are under ``build/h-tests``.
+
+1 Survivors of the tile
+-----------------------
+
+The tile is tested where it stands, as the four tiles of the top's
+testbench. Sign-off's own proofs at the tile's ports find each of these
+mutants different there (``proofs/spread5.log`` to ``spread104.log``,
+counterexamples in frames 0 to 17). Mutant 5 changes a port of the tile
+itself, and the others need lane sequences that the feeders never send,
+which the proof may take because the tile's inputs are free in it.
+
+The table gives each survivor, the change and the reason why no input at
+the top's ports shows it.
+
+======  ===========================================  ==================================================
+Mutant  Change                                       Reason
+======  ===========================================  ==================================================
+5       Input of ``g_clock_line[0]``'s repeater      Tiles 1 to 3 then clock on the falling edge, so a
+        inverted, so ``east_clock[0]`` is the        word between tiles 0 and 1 is captured half a
+        inverse of ``west_clock[1]``                 cycle after its launch, and the results of tiles
+                                                     1 to 3 reach the feeders one cycle early. The
+                                                     feeders take results by their valid bits and
+                                                     write them in fixed slots, and the sweep gap and
+                                                     band tail leave more than a cycle, so no port
+                                                     changes. The half-cycle links are a timing fault,
+                                                     for the link budgets and flat timing to find.
+18      Bit 7 (``dx[7]``) of the lane's entry into   The lane fills both east banks in the hand-off,
+        east bank 1, row 3, stuck at 0               and the east neighbour's sweep 1 exchange
+                                                     overwrites bank 1 before sweep 2 first reads it.
+                                                     Where no exchange comes (row 3 of band 33, and
+                                                     tile 3), the lane entry has present = 0 and
+                                                     weight 0, so its vector adds nothing.
+30      ``vector_valid`` stuck at 1 in               The lane register's vector fields load only with a
+        ``lane_window``, so a window entry is        valid vector and hold otherwise, so the extra
+        written in every cycle in which the held     writes store the value that the entry already
+        vector targets the window                    holds.
+104     ``lane_window`` stuck at 1 for slot 1, row   Only window loads carry slot 1 (west and east
+        3, so that entry is written whenever the     targets use slot 0), so this is mutant 30 for one
+        held vector names slot 1 and row 3           entry.
+======  ===========================================  ==================================================
+
+Mutant 104 is the control survivor. A bench of the tile alone, driving
+lane sequences that the feeders never send, would kill 5, 18, 30 and 104 at
+the tile's ports. The project has none, and that is left open.
+
+2 Survivors of the top
+----------------------
+
+The table gives the top's survivors in the same way. Mutants 90 to 109 are
+control survivors.
+
+======  ===========================================  ==================================================
+Mutant  Change                                       Reason
+======  ===========================================  ==================================================
+17      Tile 2's ``row_select_q[1]`` cleared         With two evaluators a word is scored in the one
+        instead of held while no word enters         cycle after its selects load, and ``present_q``
+                                                     of that cycle meets it in the next stage, so the
+                                                     hold is never used. With one evaluator the last
+                                                     two candidates are scored in the two cycles after
+                                                     word 1's lane cycle and need it, but sign-off
+                                                     draws mutants on the two-evaluator build only.
+30      ``start_field`` stuck at 1, so every band    Each band's bank set is its own field's set
+        loads the active set from its bank           (``field_*`` loads only at the field's first word),
+                                                     so the same values load at every band start.
+90      Tile 3's evaluator 0 loses its reset in      Its three valid stages follow ``issue_valid``,
+        functional mode                              which the lane register's reset holds at 0. Tile
+                                                     3 leaves any core reset at the sixth clk edge
+                                                     after ``rst_n`` rises, so the stages are empty by
+                                                     then.
+95      ``queue_short[1]`` also loads when a band    Bit 1 is read only while ``queue_valid[1]`` is
+        enters the empty queue                       set, and every path that sets ``queue_valid[1]``
+                                                     loads it.
+107     Feeder 3's ``word_valid_q`` loses its reset  It follows the sequencer's command pipeline, which
+                                                     the reset clears, so it is 0 from the first edge
+                                                     of a reset. Tile 0's lane register, which it
+                                                     feeds, leaves reset two edges later at the least.
+109     ``u_vector1``'s ``read_data`` loads in       The macro's output changes only at a read, and
+        every cycle, not only after a read           the register takes it in the next cycle in both
+                                                     designs, so it holds the same value. This rests on
+                                                     the kit's SRAM model, whose ``A_DOUT`` holds
+                                                     between reads.
+======  ===========================================  ==================================================
+
+The reasons were checked in simulation as well. A private copy of the
+testbench printed every port value at each change, on the mutated netlist of
+each level's first run, for all eight runs (folder ``probe``). For
+each of the ten survivors the sequence equalled that of the unmutated design
+in every run (99,807 changes in the workload, 131,023 in ``stripe_edge``).
+This supports the reasons, but it is not a proof.
+
+3 Varying caught count of the top
+---------------------------------
+
+Six runs of the top gave 28 of 30, with the same draw and the same verdict
+for every mutant (runs ``mut_top``, ``mut_top_after``,
+``mt/signoff/mutants_top``, ``mut_top_j1`` at ``-j 1``,
+``probe/mut_top_patience4`` with patience 4 in a scratch copy of the
+configuration, and ``mut_top_463669d`` on the tree of commit 463669d,
+before the last RTL change). A count of 29 was not seen. The
+reports rule out these causes:
+
+- The draw is fixed. Every run drew the same 33 mutants over all modules
+  and 20 in control logic, in the same order. Mutants 20 and 29 were proved
+  equivalent within 0.1 s and replaced by 31 and 32 in every run, and
+  mutant 12 was set aside.
+- The bench runs are deterministic (``+verilator+seed+1
+  +verilator+rand+reset+1``, fixed script seeds), and the port sequences of
+  the survivors repeat exactly.
+- No verdict came from a run's CPU limit. The limit follows the run's own
+  time without a mutant and came to 49 to 58 s for the workload
+  (``ulimit -S -t`` in ``bench0/test=workload.sh``). Every caught mutant of
+  every run ended in BENCH FAIL or a failed assertion, and the survivors'
+  workload runs took 9.2 to 12.8 s of CPU time.
+
+What does depend on run time is the equivalence proof of each survivor.
+For mutants 17 and 30 the proof ran out of its CPU limit in every run, with
+no result in its log::
+
+  prlimit --cpu=18 --core=0 yosys-abc -c '... &put; pdr'
+  152 : ... 5 5 23 18 19 55 39 368     17   467     10.26 sec
+
+and sign-off then counts the mutant as a survivor ("one still undecided
+after about a minute is a survivor"). Both are equivalent on the top
+(section 2). A run in which one of these proofs finishes within its limit,
+on a less loaded or faster machine, replaces the mutant by a new draw, and
+the bench catches most draws, which gives 29 of 30. How far the proof
+gets in its 18 s varies from run to run: the last frame that mutant 30's
+proof printed ranged from 110 (at 7.02 s) to 172 (at 11.92 s) over the six
+runs. This is the most likely cause, but no run here gave 29.
+
+4 EVALUATORS = 1 build
+----------------------
+
+``tests/evaluators1.sh`` copies the RTL with EVALUATORS = 1 and now runs
+every bench run of ``design.json`` on it, four at a time, judged as
+sign-off judges a run. Before the change, with the same script, seven of
+the eight runs passed and ``extremes`` failed on the reset value
+(``ev1_before``)::
+
+  ERROR at cycle 38 (320000): APB read of 0x008: 0x00000006, expected 0x0000000c under mask 0xffffffff
+
+The generator no longer assumes a SWEEPS reset value. The model keeps the
+specification's value for each build (12 for two evaluators, 6 for one,
+``SWEEPS_RESETS``), and a run script carries them in RESET_VALUE entries.
+The testbench takes ``SWEEPS_DEFAULT`` from the build's package and fails
+at once where it differs from the value given for the build's EVALUATORS.
+A read of SWEEPS at its reset value expects ``SWEEPS_DEFAULT``, and a field
+relaxed with the reset value has one expected table for each value, of
+which the run keeps the one that matches. ``workload_e1.hex`` is gone, and
+the workload script holds both tables (``expect_0`` and ``expect_25``).
+
+The waits of ``stripe_edge`` were retargeted as well. Its core resets
+are placed by waits worked out for two evaluators (770 to 786 cycles). On
+the one-evaluator build they fell into sweep 1 of band 1, around column 42,
+instead of column 0 of sweep 2, where tile 1's west exchange is in flight.
+WAIT now takes a second count for EVALUATORS = 1. Waits of 1,077 to 1,093
+put all four rows of tile 1's west exchange register in flight at one of
+the nine resets, with row 0's valid bit, as a simulation that printed tile
+1's state at each reset showed. The two-evaluator build runs as before.
+
+The table gives the one-evaluator results (``ev1_after``).
+
+=================  ===========  ===================  ==================
+Run                Result       Cycles               Vector words
+=================  ===========  ===================  ==================
+workload           pass         405,978              64,800
+backpressure       pass         156,968              56,400
+framing            pass         94,004               40,080
+core_reset         pass         71,818               19,503
+apb_reset          pass         123,296              40,080
+config_change      pass         189,404              40,080
+extremes           pass         195,256              60,240
+stripe_edge        pass         278,034              87,771
+=================  ===========  ===================  ==================
+
+The workload's field takes 206,899 cycles on this build, within the
+236,000-cycle limit. Each new check was seen to fail on a copy of the RTL
+with a wrong value. With ``SWEEPS_DEFAULT`` at 11 for two evaluators every
+run stopped at its start with "SWEEPS_DEFAULT is 11, but the specification
+gives 12 for EVALUATORS = 2" (``probe/bad_sweeps_default``). With the
+SWEEPS register resetting to one less than ``SWEEPS_DEFAULT``, ``extremes``
+failed on the read of 0x0000000b and the workload on its first vectors
+(``probe/bad_register_reset``). With every run passing on this build, the
+row ``evaluators1-runs`` of ``signoff/pending`` no longer holds.
+
+5 Coverage
+----------
+
+The table gives line and branch coverage of both levels with the changed
+testbench. Both stand above the 90% bar.
+
+=======  ===================  ===================  ===========================
+Level    Lines                Branches             Run
+=======  ===================  ===================  ===========================
+Tile     100% (179 of 179)    97.7% (42 of 43)     ``mt/signoff/mutants_tile``
+Top      99.4% (901 of 906)   98.5% (329 of 334)   ``mt/signoff/mutants_top``
+=======  ===================  ===================  ===========================
+
+The points not reached are the scan-mode arms of the three reset
+multiplexers (``mvpp.sv:64``, ``mvpp_regs.sv:76``,
+``mvpp_tile_lanes.sv:107``), the hand-off's column 1 loads, which only the
+one-evaluator schedule uses (``mvpp_sequencer.sv:256``), and the saturated
+band tail counter (``mvpp_sequencer.sv:472``).
+
+6 Results
+---------
+
+The table compares the runs before and after the changes.
+
+==============================  ===============  ===============
+Figure                          Before           After
+==============================  ===============  ===============
+Tile mutants, all               27 of 30         27 of 30
+Tile mutants, control           19 of 20         19 of 20
+Top mutants, all                28 of 30         28 of 30
+Top mutants, control            16 of 20         16 of 20
+Tile lines, branches            100%, 97.7%      100%, 97.7%
+Top lines, branches             99.4%, 98.5%     99.4%, 98.5%
+EVALUATORS = 1 runs passing     7 of 8           8 of 8
+==============================  ===============  ===============
+
+The before runs are ``mut_tile`` and ``mut_top``, and the after runs are
+in ``mt``. The steps of ``make test`` were run there one by
+one with four cores and took 538 s in all: 128 s for the tile's mutants and
+coverage, 350 s for the top's, 17 s for the eight one-evaluator runs and
+the rest for the model, the generated-case check, the benches and the
+four-state check with its self-test. CI gives the mutant runs eight cores.
+
+7 Not checked
+-------------
+
+- The equivalence of the ten survivors rests on the reasons above and on
+  the port sequences of the eight runs, not on a completed proof.
+- The tile's survivors stay uncaught at the tile's own ports, for want of a
+  bench of the tile alone.
+- The cause of a count of 29 at the top is inferred from the proof logs.
+  No run here gave 29.
+- On the one-evaluator build only the resets of ``stripe_edge`` were placed
+  again. The stall points of ``backpressure`` and the timing of the writes
+  in ``config_change`` were worked out for two evaluators and were not
+  checked on one, although every output word of both runs is checked.
