@@ -164,7 +164,11 @@ set boundary_width [::top::microns [[[lindex $boundary 0] getMaster] getWidth]]
 # The gaps beside the vector memories are the only way north out of their
 # channel below Metal5, since the macros close Metal1 to Metal4.
 set gap            40.32
-set vector_gap     80.64
+# At 80.64 um between the vector pairs, global routing kept 19 to 25 edges
+# over capacity where nets between the vector channel and the gap under the
+# banks crossed vector memory 3 (run top-52-r1), so the pairs stand 40 um
+# further apart.
+set vector_gap     120.96
 
 # South end, beside tile 0: the boundary memory, then vector memories 0 and 1
 # and 2 and 3 as two pairs. East of them the feeders drive the lanes into
