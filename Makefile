@@ -22,8 +22,10 @@ all: test
 -include tests/scan.mk
 -include tests/flat.mk
 -include tests/routing.mk
+-include tests/power.mk
 -include flow/tile.mk
 -include flow/top.mk
+-include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Functional checks run in CI
@@ -69,11 +71,14 @@ signoff:
 	$(MAKE) top-finish
 	$(MAKE) top-eco-parasitics top-eco
 	$(MAKE) top-pins-parasitics top-pins
+	$(MAKE) top-trim-parasitics top-trim
 	$(SIGNOFF) run $(TOP_CONFIG)
 	$(MAKE) xcheck xcheck-selftest scan-shift scan-shift-selftest scan-shift-top scan-shift-top-selftest \
-	  tile-check-floorplan check-floorplan-selftest top-check-floorplan \
-	  top-check-floorplan-selftest top-crossings top-crossings-selftest \
-	  flat-timing flat-timing-selftest
+	  tile-check-floorplan check-floorplan-selftest tile-util-selftest \
+	  top-check-floorplan top-check-floorplan-selftest top-util-selftest \
+	  top-crossings top-crossings-selftest flat-timing flat-timing-selftest ir-sum ir-sum-selftest \
+	  TILE_CHECK_DB=$(TILE_RESULTS)/6_final.odb TOP_CHECK_DB=$(TOP_FINAL)/6_final.odb \
+	  CHECK_CHAINS=$(TOP_RESULTS)/mvpp.chains
 
 clean:
 	rm -rf $(BUILD)/*

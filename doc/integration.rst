@@ -7,8 +7,9 @@ MVPP integration notes
 
 MVPP is integrated as one hard macro, ``mvpp``, which contains its four placed tiles. The tile
 ``mvpp_tile`` is delivered as well, because the top's netlist and parasitics refer to it for
-flat timing and LVS at chip level. ``make views`` writes the views of both levels with the names
-below.
+flat timing and LVS at chip level. ``make views`` writes the views of both levels into
+``build/views/`` with the names below, the tile first, since the top's timing models are written
+with the tile's.
 
 +-------------------------+----------------------------------------+-----------------------------------+
 | View                    | Tile                                   | Top                               |
@@ -35,9 +36,51 @@ below.
 +-------------------------+----------------------------------------+-----------------------------------+
 
 
+The views are made from the final database of each level: the tile's ``6_final.odb``, and the
+top's in the variant that ``signoff/mvpp.toml`` names as ``top_results`` (now ``pins``, the base
+route followed by its two ECO rounds). Sign-off's extraction
+(``signoff run --only parasitics``) is run first, and every view but the GDS is written from the
+copy of the database that sign-off extracted, whose names match its SPEF. The views are written
+as follows.
+
++------------------+--------------------------------------------------------------------------------+
+| View             | Source                                                                         |
++==================+================================================================================+
+| GDS              | The flow's final GDS. The top's contains the tile's GDS, merged by the flow.   |
++------------------+--------------------------------------------------------------------------------+
+| LEF              | ``write_abstract_lef -bloat_occupied_layers``, with the top's obstructions     |
+|                  | cut back to the L (section 8).                                                 |
++------------------+--------------------------------------------------------------------------------+
+| Timing models    | ``write_timing_model`` on the routed database with sign-off's parasitics of    |
+|                  | the one corner loaded in the session, clocks propagated.                       |
++------------------+--------------------------------------------------------------------------------+
+| Netlist          | ``write_verilog`` without the fill cells. Antenna diodes are kept, because the |
+|                  | extracted nets end on them. The top instantiates ``mvpp_tile`` four times as a |
+|                  | module that it does not define.                                                |
++------------------+--------------------------------------------------------------------------------+
+| Parasitics       | Sign-off's extraction, copied. The slow file gives its capacitance in units of |
+|                  | 1.12 pF and the fast file in units of 0.88 pF, sign-off's spread of the kit's  |
+|                  | nominal extraction. Names hold ``/`` as a character, with ``|`` as divider.    |
++------------------+--------------------------------------------------------------------------------+
+| Constraints      | The mode's SDC as sign-off reads it, written by ``write_sdc`` on the routed    |
+|                  | database and grouped by bus.                                                   |
++------------------+--------------------------------------------------------------------------------+
+| Pin order        | The tile's, written by its pin script. The top's, written from its database.   |
++------------------+--------------------------------------------------------------------------------+
+
+
 Each timing model is written in a session with only its own corner loaded, so the fast model
 carries fast clock-to-output times. A model holds the timing at the macro's ports, clock insertion
-delay included, and none of the paths inside. The netlists contain the inserted scan chains.
+delay included, and none of the paths inside. It is written from the flow's constraints, in which
+the scan enable is free, so that the scan ports have arcs as well, and without driving cells,
+which ``write_timing_model`` would count into every arc. The arcs are nominal: the 5% derates of
+the SDC are not in them. The model also gives the supply pins as inputs without arcs. Its library
+``comment`` states the mean clock arrival at the registers for each clock port, the point from
+which the port budgets count (section 5).
+
+The constraint views need no other file. Port delays are given with ``-reference_pin`` at the
+clock pin of one register, the one nearest the mean clock arrival at both corners, as sign-off
+sets them. The netlists contain the inserted scan chains.
 
 2. Corners
 ==========
@@ -74,17 +117,51 @@ The chip provides the two clocks below.
 
 The clock is timed at a 50% duty cycle. The SRAM inputs are launched on its falling edge, so the
 duty-cycle error of ``clk`` at the macro pin must fit within the 250 ps of setup uncertainty. The
-stream budgets count from the mean clock arrival at MVPP's registers, which the timing models
-include, so the chip's clock tree balances the estimator's and the interpolator's registers against
-the ``clk`` pin with those models. ``clk`` enters on the notch face at its south end, next to tile
-0, and ``pclk`` on the north edge.
+stream budgets count from the mean clock arrival at MVPP's registers, so the chip's clock tree
+must clock the estimator's and the interpolator's interface registers at the ``clk`` pin's edge
+plus that mean arrival. ``clk`` enters on the notch face at its south end, next to tile 0, and
+``pclk`` on the north edge.
+
+The insertion delays are stated in each timing model: ``min_clock_tree_path`` and
+``max_clock_tree_path`` give the earliest and latest register, and the comment gives the mean.
+The tile's views of run tile-52-final give the figures below, for the rising edge.
+
++--------------------------+-----------+-----------+-----------+
+| Tile, ``west_clock[0]``  | Earliest  | Latest    | Mean      |
++==========================+===========+===========+===========+
+| Slow corner              | 1.230 ns  | 1.663 ns  | 1.422 ns  |
++--------------------------+-----------+-----------+-----------+
+| Fast corner              | 0.519 ns  | 0.695 ns  | 0.602 ns  |
++--------------------------+-----------+-----------+-----------+
+
+
+The top's views of run top-52 (its ``pins`` variant, around the tile of run tile-52-final) give
+the figures below, for the registers clocked on the rising edge of each pin. The mean counts the
+top's own registers, as sign-off does, and the earliest and latest arrivals are the model's.
+
++-------------------+---------+-----------+-----------+-----------+
+| Top               | Corner  | Earliest  | Latest    | Mean      |
++===================+=========+===========+===========+===========+
+| ``clk``           | Slow    | 2.083 ns  | 3.180 ns  | 2.724 ns  |
++-------------------+---------+-----------+-----------+-----------+
+| ``clk``           | Fast    | 0.873 ns  | 1.394 ns  | 1.185 ns  |
++-------------------+---------+-----------+-----------+-----------+
+| ``pclk``          | Slow    | 0.262 ns  | 0.280 ns  | 0.273 ns  |
++-------------------+---------+-----------+-----------+-----------+
+| ``pclk``          | Fast    | 0.114 ns  | 0.133 ns  | 0.124 ns  |
++-------------------+---------+-----------+-----------+-----------+
+
+
+The skew across all core registers, tiles included, was 0.649 ns at the slow corner and 0.361 ns
+at the fast corner in flat timing of run top-pins, the last run that measured it.
 
 4. Resets
 =========
 
 ``rst_n`` and ``presetn`` are asynchronous, active low and synchronized inside MVPP, so the chip
 can drive them from any source. Each must be held low for at least two cycles of its own clock.
-The order of their release is free.
+The order of their release is free. Their paths are bounded to one period of their own clock
+(8.474 ns for ``rst_n``, 20 ns for ``presetn``) and have no hold requirement.
 
 MVPP is ready for a field when ``cand_tready`` rises. That happens once tile 3 has left reset, five
 ``clk`` cycles after the core's synchronized release, and once the first configuration transfer
@@ -94,7 +171,7 @@ complete the writes at least 20 pclk cycles before its first word is offered.
 
 Either reset may be asserted alone at any time. ``rst_n`` alone abandons the field in progress and
 keeps the registers. ``presetn`` alone restores the registers while the core runs on. Both are
-specified in MVPP interface, section 6.
+specified in MVPP interface, section 6. In shift mode both resets must be held high (section 7).
 
 5. Estimator abutment and port budgets
 ======================================
@@ -106,34 +183,55 @@ must deliver a band of 1,920 words within a band's relaxation time, about 6,190 
 sweeps.
 
 The port budgets are listed below. Each is the part of the clock period used outside MVPP, counted
-from the mean clock arrival at MVPP's registers, with a minimum of 0 ns for hold. Every port is
-timed with an ``sg13g2_buf_4`` driver and a load of 10 fF.
+from the mean clock arrival at MVPP's registers. The minimum delay is the least delay that the
+outside may have, counted from the same point, for hold. Every port is timed with an
+``sg13g2_buf_4`` driver and a load of 10 fF.
 
-+------------------+------------+------------+----------+------------------------+--------------------------+
-| Interface        | Ports      | Edge       | Clock    | Input delay            | Output delay             |
-+==================+============+============+==========+========================+==========================+
-| Candidate stream | ``cand_*`` | Notch face | ``clk``  | 3.4 ns                 | 3.4 ns (``cand_tready``) |
-+------------------+------------+------------+----------+------------------------+--------------------------+
-| Vector stream    | ``vec_*``  | West       | ``clk``  | 4.2 ns                 | 4.2 ns                   |
-|                  |            |            |          | (``vec_tready``)       |                          |
-+------------------+------------+------------+----------+------------------------+--------------------------+
-| APB              | ``apb_*``  | North      | ``pclk`` | 9 ns                   | 9 ns                     |
-+------------------+------------+------------+----------+------------------------+--------------------------+
++------------------+------------------+------------+----------+-----------+-----------+-----------+-----------+
+| Interface        | Ports            | Edge       | Clock    | Input     | Input     | Output    | Output    |
+|                  |                  |            |          | maximum   | minimum   | maximum   | minimum   |
++==================+==================+============+==========+===========+===========+===========+===========+
+| Candidate stream | ``cand_*``       | Notch face | ``clk``  | 3.4 ns    | 0 ns      | 3.4 ns    | 0 ns      |
++------------------+------------------+------------+----------+-----------+-----------+-----------+-----------+
+| Vector stream    | ``vec_*``        | West       | ``clk``  | 4.2 ns    | 0 ns      | 4.2 ns    | 0 ns      |
++------------------+------------------+------------+----------+-----------+-----------+-----------+-----------+
+| APB              | ``apb_*``        | North      | ``pclk`` | 9.0 ns    | 0 ns      | 9.0 ns    | 0 ns      |
++------------------+------------------+------------+----------+-----------+-----------+-----------+-----------+
+| Scan, func mode  | ``scan_*``       | West       | ``clk``  | 2.5 ns    | 0 ns      | 2.5 ns    | 0 ns      |
++------------------+------------------+------------+----------+-----------+-----------+-----------+-----------+
+| Scan, shift mode | ``scan_in*``,    | West       | ``clk``  | 16.0 ns   | 0 ns      | 16.0 ns   | 0 ns      |
+|                  | ``scan_out*``    |            |          |           |           |           |           |
++------------------+------------------+------------+----------+-----------+-----------+-----------+-----------+
 
 
-The resets are asynchronous inputs, and ``scan_mode`` is static. The scan ports are timed in the
-shift mode constraints.
+``cand_tready`` is the candidate stream's only output and ``vec_tready`` the vector stream's only
+input. ``scan_out[2]`` ends on the pclk registers and is timed against ``pclk``. The stream and
+APB budgets hold in shift mode as well. ``scan_en`` and ``scan_mode`` are static in both modes.
 
 6. Power
 ========
 
 MVPP has one supply, ``VDD`` with ``VSS``, for its cells and its SRAMs, whose ``VDD!``,
-``VDDARRAY!`` and ``VSS!`` pins are joined to it. The supply pins are the TopMetal2 straps of the
-top's grid, with TopMetal1 straps below them. The chip's grid connects to the TopMetal2 straps and
-routes no other wiring on TopMetal1 or TopMetal2 over the macro.
+``VDDARRAY!`` and ``VSS!`` pins are joined to it. The supply pins are the top's horizontal
+TopMetal2 straps, 4.00 um wide at a pitch of 60.48 um, which run across the L and are cut back at
+the notch. Below them, TopMetal1 straps 4.00 um wide run upright at a twelfth of the tile pitch
+(58.76 um) and land on the tiles' Metal5 supply pins and on the Metal5 straps over the SRAMs.
 
-The static IR drop limit of 3% a rail is measured from these pins and shared as 1.5% in the top and
-1.5% in the tiles. The chip's own drop up to the pins is outside it.
+The chip's grid must connect to every TopMetal2 strap along its length, since sign-off feeds the
+top over all its supply pin shapes. The chip routes no other wiring on TopMetal1 or TopMetal2 over
+the macro.
+
+The static IR drop limit of 3% a rail is measured from these pins and shared as below, since the
+drops of the two levels add. The chip's own drop up to the pins is outside it.
+
++-------+-------------------------------------------+--------+-----------+--------------------+
+| Level | Measured between                          | Limit  | Measured  | Run                |
++=======+===========================================+========+===========+====================+
+| Top   | TopMetal2 pins and the tile pins and cells| 1.5%   | 0.09%     | top-pins           |
++-------+-------------------------------------------+--------+-----------+--------------------+
+| Tile  | Metal5 pins and the tile's cells          | 1.5%   | 0.09%     | tile-52-final      |
++-------+-------------------------------------------+--------+-----------+--------------------+
+
 
 7. Scan
 =======
@@ -141,47 +239,128 @@ The static IR drop limit of 3% a rail is measured from these pins and shared as 
 The scan ports are on the west edge. There are 12 chains, each running from ``scan_in[i]`` to
 ``scan_out[i]``, and assigned as below.
 
-+--------------------+----------------------------------------------+
-| Chain              | Registers                                    |
-+====================+==============================================+
-| 0 to 2             | The top's rising-edge registers, with the    |
-|                    | pclk registers at the end of chain 2         |
-+--------------------+----------------------------------------------+
-| 3                  | The top's falling-edge SRAM input registers, |
-|                    | followed by rising-edge registers            |
-+--------------------+----------------------------------------------+
-| 4 + 2k and 5 + 2k  | The two chains of tile k                     |
-+--------------------+----------------------------------------------+
++--------------------+----------------------------------------------+-----------+
+| Chain              | Registers                                    | Length    |
++====================+==============================================+===========+
+| 0 and 1            | The top's rising-edge registers              | 954 each  |
++--------------------+----------------------------------------------+-----------+
+| 2                  | The top's rising-edge registers, with the    | 952       |
+|                    | pclk registers at its end                    |           |
++--------------------+----------------------------------------------+-----------+
+| 3                  | The top's falling-edge SRAM input registers, | 954       |
+|                    | followed by rising-edge registers            |           |
++--------------------+----------------------------------------------+-----------+
+| 4 + 2k             | The first chain of tile k                    | 849       |
++--------------------+----------------------------------------------+-----------+
+| 5 + 2k             | The second chain of tile k                   | 848       |
++--------------------+----------------------------------------------+-----------+
 
+
+The chain files of runs top-52 and tile-52-final give these lengths, the same as in run top-pins,
+in which every chain shifted its full length in the scan shift simulation (``make
+scan-shift-top``). Chains 4 to 11 pass through the tiles west of their own tile as feedthroughs,
+so chains 10 and 11 cross tiles 0 to 2 before they reach tile 3.
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz, in phase. With
 ``scan_mode`` at 1 every reset is taken straight from its port, so ``rst_n`` and ``presetn`` must be
-held high while shifting. In functional operation ``scan_en`` and ``scan_mode`` must be 0. Chains
-0 to 3 hold 954, 954, 952 and 954 registers, and the tile chains 849 (chains 4, 6, 8 and 10) and
-848 (chains 5, 7, 9 and 11). The order of every chain is written beside the placed database of
-each level (``mvpp.chains`` and ``mvpp_tile.chains``).
+held high while shifting. In functional operation ``scan_en`` and ``scan_mode`` must be 0. The
+order of every chain is written beside the placed database of each level (``mvpp.chains`` and
+``mvpp_tile.chains``).
 
 8. Keep-out over the notch
 ==========================
 
-The notch north-east of the column belongs to the estimator. MVPP has no cells, wires, fill or pins
-there. In the LEF the macro's size is its bounding box, and its obstructions cover the L alone, so
-the estimator can be placed and routed in the notch. The chip must not route over the rest of the
-macro on TopMetal1 or TopMetal2 (section 6).
+The notch north-east of the column belongs to the estimator. Its corners lie at (2,316.48, 821.52)
+and (5,166.72, 1,622.88) um in the macro's coordinates, and MVPP has no cells, wires, fill or pins
+there. Placement is blocked from the top of the tile row, 811.44 um, and the 10.08 um strip
+between the tile row and the notch carries the ends of the top's grid.
+
+In the LEF the macro's size is its bounding box, 5,166.72 x 1,622.88 um.
+``write_abstract_lef -bloat_occupied_layers`` obstructs every occupied layer over the whole
+bounding box, notch included, because the layout's own routing obstruction lies in the notch.
+``make views`` therefore cuts each obstruction back to two rectangles, the column west of the
+notch and the band south of it, on every layer from Metal1 to TopMetal2, so the estimator can be
+placed and routed in the notch. The chip must not route over the rest of the macro on TopMetal1
+or TopMetal2 (section 6).
 
 9. Pin orders
 =============
 
-The pin orders are generated by the scripts that place the pins, so they always match the layout.
-The tile's pin script writes ``mvpp_tile.pins`` and the top's floorplan script ``mvpp.pins`` into
-the flow's results, and ``make views`` copies both to ``build/views/``. After a comment line naming
-its generator, each line gives a pin's edge, its layer and its position along the edge in um. The
-edges follow MVPP specification, section 5.4.
+The tile's pin script writes ``mvpp_tile.pins`` into the flow's results, and ``make views`` copies
+it. ``make views`` writes ``mvpp.pins`` from the top's final database. After a comment line naming
+its generator, each line gives a pin's edge, its layer and its position along the edge in um (y
+on the west and east edges and on the notch face, x on the north edge). The top's edges are
+``west``, ``north`` and ``notch``, and follow MVPP specification, section 5.4.
 
-10. Sign-off status
+10. Check of the views
+======================
+
+``make views-check`` reads the views of both levels again and holds them to each other. The items
+are below.
+
++----------------+----------------------------------------------------------------------------------+
+| Item           | Requirement                                                                      |
++================+==================================================================================+
+| files          | Every view can be read: the LEF, both models, the netlist (Yosys, with every     |
+|                | cell as a black box from its Liberty), both SPEF files, both SDC files, the pin  |
+|                | order, and the GDS, which must hold a structure named after the level.           |
++----------------+----------------------------------------------------------------------------------+
+| pin names,     | The LEF's signal pins, both models, the netlist, both SPEF files and the pin     |
+| directions,    | order have the same pins, directions and bus widths.                             |
+| bus widths     |                                                                                  |
++----------------+----------------------------------------------------------------------------------+
+| pin edges,     | Each LEF pin has one shape, on the edge and layer of ``flow/tile/targets.tcl``   |
+| pin order      | or ``flow/top/targets.tcl``, and the pin order gives the same edge, layer and    |
+|                | position.                                                                        |
++----------------+----------------------------------------------------------------------------------+
+| supply pins    | A power and a ground pin, on the level's supply layer only.                      |
++----------------+----------------------------------------------------------------------------------+
+| notch          | No pin or obstruction reaches into the notch's keep-out more than the 15 um of a |
+|                | channel, and the obstructions still reach the east and north edges.              |
++----------------+----------------------------------------------------------------------------------+
+| netlist        | The macros of the targets as instances of modules that the netlist does not      |
+|                | define, and every flip-flop a scan flip-flop.                                    |
++----------------+----------------------------------------------------------------------------------+
+| sdc, read back | Every port and pin that the SDC files name exists, and OpenSTA reads the         |
+|                | netlist, both SPEF files and each SDC without a warning.                         |
++----------------+----------------------------------------------------------------------------------+
+| port budgets   | Each model's arcs leave the outside at least its budget at both corners (top:    |
+|                | ``cand_*``, ``vec_*`` and ``apb_*`` from ``signoff/mvpp.limits.toml``; tile: the |
+|                | links from ``signoff/mvpp_tile.toml``).                                          |
++----------------+----------------------------------------------------------------------------------+
+
+
+The budget slack of an input is the period, less the setup uncertainty, the setup arc, the mean
+arrival and the input budget. For an output it is the period plus the mean arrival, less the
+uncertainty, the budget and the clock-to-output arc at the budget's 10 fF load plus the model's
+own output capacitance. Hold and the minimum budgets are judged alike with the shortest arcs. The
+tile's scan ports are left out, because its model holds scan mode at 0 and its chains only pass
+through. Ports that the sign-off configuration lists as constant or unread may have no arc.
+
+The budget check reads nominal arcs, while sign-off times the layout with 5% derates and from the
+clock arrival at the reference register. For the tile's ``west_lane[5]`` at the slow corner its
+setup and hold slacks both came out 0.15 ns above those of a timing session on the layout with the
+same SDC and parasitics, so it does not stand in for sign-off's timing. The tile's views of run
+tile-52-final pass every item, with the least budget slack 0.103 ns (an output minimum at the fast
+corner), and so do the top's views of run top-52, with the least budget slack 0.158 ns (an APB
+output minimum).
+
+``make views-check-selftest`` first checks the views as built, which must pass, and then copies of
+them with one fault each, on which the check must fail with the expected line: a LEF pin renamed,
+a LEF pin moved to the south edge, a slow setup arc 10 ns longer, a missing view, and for the top
+a TopMetal2 obstruction over the notch.
+
+11. Sign-off status
 ===================
 
-Sizes and margins in these notes are planned values until a run has measured them. The sign-off
-results of each level, and every target still open with its best figure, are recorded in runs/ and
-summarized in the README's table of targets. Until the README reports a passing sign-off of both
-levels, the views in ``build/views/`` are preliminary.
+The tile's views are those of run tile-52-final, which gave SIGNOFF PASS in a whole sign-off run.
+The top's views are those of the ``pins`` variant of run top-52, which had not been through a
+whole sign-off run when they were written. The last whole sign-off run of the top, top-pins, gave
+SIGNOFF PASS around the earlier, wider tile. The column was 52.8% full in that run against the 52%
+limit of the specification, and that miss stands in ``signoff/pending``. If the top's final
+variant changes, ``top_results`` in ``signoff/mvpp.toml`` names it, and ``make views`` follows it.
+
+DRC and LVS of the top take the tiles and the SRAMs as black boxes, the tile having passed its own
+DRC and LVS on the same GDS. Flat timing of both levels, the scan shift simulation and the
+floorplan checks are the project's own and are run by ``make signoff``. Until the README reports a
+passing sign-off of both levels at every target, the views in ``build/views/`` are preliminary.

@@ -596,7 +596,8 @@ step adds 4, 3, 2 and 2 buffers to lines 0 to 3 (``flow/top/cts_post.tcl``), and
 them to 6, 4, 4 and 4 (runs top-eco2 and top-pins). The window for the root time follows from the
 skew limit: the tiles' latest register may follow the top's earliest by at most 0.7 ns, and the
 top's latest may follow the tiles' earliest by at most as much. These counts come from the 736.32 um
-pitch. The lines at the 705.12 um pitch have not been timed yet.
+pitch. At the 705.12 um pitch the same counts were kept (run top-52), and the lines' timing there
+is given by the flat timing check of that run.
 
 4.3 Skew
 --------
@@ -792,7 +793,10 @@ grows in width rather than height, because the SRAM rows with their halos alread
 The cell areas come from the previous floorplan, whose tile was 726.24 um wide and column
 2,280.96 um, and which the routed cells filled to 49.7% (run tile-corner-rc) and 52.8% (run
 top-pins), outside the rule above. With the same cell areas the new sizes give 51.99% in the tile
-and 52.01% in the column. The routed figures of the new floorplan are not available yet.
+and 52.01% in the column. Routed, the tile came to 51.92% (282,502 um² of cells, run
+tile-52-final) once its clock tree spaced its buffers at 100 um, and the column to 51.56% (run
+top-52, database after both ECO rounds), since the top's shorter clock tree took 5,800 um² less
+than the one that the width was derived from.
 
 The first sizes were planned from cell estimates: 17,000 cells a tile at about 15 um² each, and
 about 0.30 mm² of cells in the top, which gave a 615 x 800 um tile and an outline in a box of

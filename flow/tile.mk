@@ -109,7 +109,8 @@ tile-util-selftest:
 	  echo "check_floorplan passed a tile under 51.5%"; exit 1; \
 	fi
 	grep "util core_716" $(TILE_WORK)/selftest/util.log
-	grep -q "^FAIL  util core_716 .* is under 51.5%" $(TILE_WORK)/selftest/util.log
+	grep -q "^FAIL  util core_716 " $(TILE_WORK)/selftest/util.log
+	grep -q "^ *[0-9.]*% is under 51.5%" $(TILE_WORK)/selftest/util.log
 	@echo "tile-util-selftest: the wide core failed the utilization check as it should"
 
 TILE_EARLY_DB ?= $(TILE_RESULTS)/3_place.odb

@@ -63,7 +63,7 @@ TOP_ECO_SPEF   ?= $(BUILD)/signoff/top_base/parasitics
 # registers; about 0.11 ns a buffer.
 TOP_ECO_LINES  ?= 6 4 4 4
 
-.PHONY: top-eco-parasitics top-eco top-pins-parasitics top-pins
+.PHONY: top-eco-parasitics top-eco top-pins-parasitics top-pins top-trim-parasitics top-trim
 
 top-eco-parasitics:
 	$(SIGNOFF) run $(TOP_CONFIG) --only parasitics -D top_results=$(TOP_RESULTS) \
@@ -95,3 +95,19 @@ top-pins-parasitics:
 top-pins:
 	$(MAKE) top-eco TOP_ECO_VARIANT=pins TOP_ECO_MODE=electrical \
 	  TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/mvpp/eco TOP_ECO_SPEF=$(TOP_PINS_SPEF)
+
+# A third round repeats the electrical one on sign-off's extraction of the
+# second, for the pins that its own buffers and routes pushed over a limit
+# (one driver at 321.7 fF in run top-52).
+TOP_TRIM_SPEF ?= $(BUILD)/signoff/top_pins/parasitics
+TOP_FINAL      = $(TOP_WORK)/results/ihp-sg13g2/mvpp/trim
+
+top-trim-parasitics:
+	$(SIGNOFF) run $(TOP_CONFIG) --only parasitics \
+	  -D top_results=$(TOP_WORK)/results/ihp-sg13g2/mvpp/pins --out $(BUILD)/signoff/top_pins
+	test -s $(TOP_TRIM_SPEF)/slow_1p08V_125C.spef
+	test -s $(TOP_TRIM_SPEF)/fast_1p32V_m40C.spef
+
+top-trim:
+	$(MAKE) top-eco TOP_ECO_VARIANT=trim TOP_ECO_MODE=electrical \
+	  TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/mvpp/pins TOP_ECO_SPEF=$(TOP_TRIM_SPEF)

@@ -56,18 +56,19 @@ top-check-floorplan-selftest:
 	grep -qF "chain from scan_in[0] has" $(TOP_CHECK_BAD).log
 	@echo "top-check-floorplan-selftest: the SRAM, pin, tile and chain faults failed as they should"
 
-# The check must fail on the routed top's cells over the first column,
-# 2,280.96 um wide, where they filled 52.8%.
+# The check must fail on the routed top over a column 2,250.72 um wide,
+# which its cells fill to over 52.5%.
 top-util-selftest:
 	mkdir -p $(TOP_CHECK_WORK)/selftest
-	{ cat flow/top/targets.tcl; echo 'set targets(regions) {{column_2281 0.00 0.00 2280.96 1622.88}}'; } \
-	  > $(TOP_CHECK_WORK)/selftest/targets_2281.tcl
-	if $(MAKE) --no-print-directory top-check-floorplan TOP_CHECK_TARGETS=$(TOP_CHECK_WORK)/selftest/targets_2281.tcl \
+	{ cat flow/top/targets.tcl; echo 'set targets(regions) {{column_2251 0.00 0.00 2250.72 1622.88}}'; } \
+	  > $(TOP_CHECK_WORK)/selftest/targets_2251.tcl
+	if $(MAKE) --no-print-directory top-check-floorplan TOP_CHECK_TARGETS=$(TOP_CHECK_WORK)/selftest/targets_2251.tcl \
 	     > $(TOP_CHECK_WORK)/selftest/util.log 2>&1; then \
 	  echo "check_floorplan passed a column over 52.5%"; exit 1; \
 	fi
-	grep "util column_2281" $(TOP_CHECK_WORK)/selftest/util.log
-	grep -q "^FAIL  util column_2281 .* is not under 52.5%" $(TOP_CHECK_WORK)/selftest/util.log
+	grep "util column_2251" $(TOP_CHECK_WORK)/selftest/util.log
+	grep -q "^FAIL  util column_2251 " $(TOP_CHECK_WORK)/selftest/util.log
+	grep -q "^ *[0-9.]*% is not under 52.5%" $(TOP_CHECK_WORK)/selftest/util.log
 	@echo "top-util-selftest: the narrow column failed the utilization check as it should"
 
 # ----------------------------------------------------------------------------

@@ -273,13 +273,15 @@ if {$::eco_mode eq "electrical"} {
   utl::info FLW 88 "$macro_inputs macro inputs buffered for slew"
 }
 
-# Leaf buffers whose registers see a clock edge slower than 0.15 ns at the
-# slow corner take the kit's strongest buffer. At 0.19 ns four clock pins
-# stayed over the 150 ps limit at the typical corner.
+# Leaf buffers whose registers see a clock edge slower than 0.11 ns at the
+# slow corner take the kit's strongest buffer. The typical corner is not
+# loaded here: at 0.19 ns four clock pins stayed over the 150 ps limit
+# there, and at 0.15 and 0.13 ns two (164.7 ps, run top-52), 560 um south
+# of a trunk buffer that drives them directly.
 set strong [[ord::get_db] findMaster sg13g2_buf_16]
 set slow_leaves {}
 dict for {pin corners} $pins {
-  if {[get_property $pin slew_max] > 0.15} {
+  if {[get_property $pin slew_max] > 0.11} {
     set leaf [::eco_leaf_of $pin]
     if {$leaf ne "" && [string match sg13g2_buf_* [[$leaf getMaster] getName]] && $leaf ni $slow_leaves} {
       lappend slow_leaves $leaf
@@ -299,8 +301,8 @@ utl::info FLW 98 "$upsized leaf buffers upsized for the clock slew"
 
 # A leaf that is already the strongest buffer and still gives a slow edge
 # drives registers spread over up to 1,400 um, so its wire sets the edge.
-# Registers more than 150 um west or east of it move to a sg13g2_buf_8 of
-# their own, placed at their centre and driven by the leaf.
+# Registers more than 150 um west, east, south or north of it move to a
+# sg13g2_buf_8 of their own, placed at their centre and driven by the leaf.
 set split_master [[ord::get_db] findMaster sg13g2_buf_8]
 set reach [ord::microns_to_dbu 150]
 set splits 0
@@ -312,16 +314,22 @@ foreach leaf $slow_leaves {
   }
   set box [$leaf getBBox]
   set leaf_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set leaf_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set output [[$leaf findITerm X] getNet]
-  set groups [dict create west {} east {}]
+  set groups [dict create west {} east {} south {} north {}]
   foreach iterm [$output getITerms] {
     if {[$iterm getInst] eq $leaf || ![$iterm isInputSignal]} continue
     set sink [[$iterm getInst] getBBox]
     set x [expr {([$sink xMin] + [$sink xMax]) / 2}]
+    set y [expr {([$sink yMin] + [$sink yMax]) / 2}]
     if {$x < $leaf_x - $reach} {
       dict lappend groups west $iterm
     } elseif {$x > $leaf_x + $reach} {
       dict lappend groups east $iterm
+    } elseif {$y < $leaf_y - $reach} {
+      dict lappend groups south $iterm
+    } elseif {$y > $leaf_y + $reach} {
+      dict lappend groups north $iterm
     }
   }
   dict for {side iterms} $groups {
@@ -333,7 +341,12 @@ foreach leaf $slow_leaves {
       incr sum_x [$sink xMin]
       incr sum_y [$sink yMin]
     }
-    set name "eco_clock_split$splits"
+    # A later electrical round finds the names of the earlier one taken.
+    set index $splits
+    while {[$block findInst "eco_clock_split$index"] ne "NULL"} {
+      incr index
+    }
+    set name "eco_clock_split$index"
     set buffer [odb::dbInst_create $block $split_master $name]
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
@@ -428,6 +441,53 @@ repair_timing_helper -hold
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# ----------------------------------------------------------------------------
+# SRAM grid stripes over the pin edges
+# ----------------------------------------------------------------------------
+
+# On a mirrored SRAM the last Metal5 stripe of its grid reaches 0.66 um past
+# the pin edge, and the base route left shorts to it on nets that reach the
+# pins from Metal5 (vector memory 2 in run top-52). Such a stripe and the
+# vias inside it are taken out; the SRAM keeps its other stripes.
+proc ::eco_edge_stripes {block} {
+  set tech  [$block getTech]
+  set metal5 [$tech findLayer Metal5]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]] || [$inst getOrient] ne "MX"} continue
+    set macro [$inst getBBox]
+    set edge  [$macro yMax]
+    foreach name {VDD VSS} {
+      foreach swire [[$block findNet $name] getSWires] {
+        set stripes {}
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [$box getTechLayer] ne $metal5} continue
+          if {[$box yMin] < $edge && [$box yMax] > $edge &&
+              [$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin]} {
+            lappend stripes $box
+          }
+        }
+        foreach stripe $stripes {
+          set x0 [$stripe xMin]; set x1 [$stripe xMax]
+          set y0 [$stripe yMin]; set y1 [$stripe yMax]
+          foreach box [$swire getWires] {
+            if {[$box isVia] && [$box xMin] >= $x0 && [$box xMax] <= $x1 &&
+                [$box yMin] >= $y0 - 500 && [$box yMax] <= $y1 + 500} {
+              odb::dbSBox_destroy $box
+            }
+          }
+          odb::dbSBox_destroy $stripe
+          incr removed
+        }
+      }
+    }
+  }
+  return $removed
+}
+if {$::eco_mode eq "full"} {
+  utl::info FLW 84 "[::eco_edge_stripes $block] SRAM grid stripes over pin edges removed"
+}
 
 # ----------------------------------------------------------------------------
 # Routing of the changed nets

@@ -49,5 +49,14 @@ Hold buffers at the tree stage        462            524
 
 Detailed routing of run top-52 ended with three shorts to VSS on Metal5 at
 the pin edge of vector memory 2 (y = 127.5 to 129.5 um), where the last
-stripe of the SRAM grid reaches 0.66 um past the macro's edge. The ECO
-routes such nets again from a new global route.
+stripe of the SRAM grid reaches 0.66 um past the macro's edge::
+
+  violation type: Short  srcs: net:vector_read_data\[102\] net:VSS
+  bbox = (1695.4000, 127.5200) - (1695.6000, 129.5200) on Layer Metal5
+
+The first ECO run routed the three nets again from a new global route
+twice, and the detailed router stayed at 15 to 18 violations for more than
+50 passes each time, so it was stopped. The ECO now takes out, on every
+mirrored SRAM, the grid stripe that crosses the pin edge and the vias
+inside it (three stripes, each SRAM keeps the rest of its grid), and its
+detailed route then ended with no violation after 20 passes.
