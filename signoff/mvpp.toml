@@ -7,7 +7,7 @@ design  = "design.json"
 # for the two ECO rounds.
 [vars]
 tile_views  = "build/tile-flow/views"
-top_results = "build/top-flow/results/ihp-sg13g2/mvpp/pins"
+top_results = "build/top-flow/results/ihp-sg13g2/mvpp/trim"
 
 [files]
 synth = "build/top-flow/results/ihp-sg13g2/mvpp/base/1_2_yosys.v"
