@@ -68,9 +68,9 @@ The findings are listed below.
 |     | neighbour drove three of each. Tile 3's east |          | in a strip east of tile 3 tie its east   | at sign-off                  |             |
 |     | inputs faced the open end of the row.        |          | inputs.                                  |                              |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
-| 8   | The top's scanned registers alone (about     | Moderate | The column is planned for about 0.3 mm²  | Utilization check of each    | failed      |
-|     | 2,540 at 63.5 um² each) take 0.16 mm², which |          | of cells (3.5 mm², about 2,200 x 1,600   | region, routed (run          |             |
-|     | left 4 um² for each other cell of a 0.2 mm²  |          | um, growing in width) and the tile at    | top-pins)                    |             |
+| 8   | The top's scanned registers alone (about     | Moderate | The column is planned for about 0.3 mm²  | Utilization check of each    | passed      |
+|     | 2,540 at 63.5 um² each) take 0.16 mm², which |          | of cells (3.5 mm², about 2,200 x 1,600   | region, routed (runs         |             |
+|     | left 4 um² for each other cell of a 0.2 mm²  |          | um, growing in width) and the tile at    | tile-52-final and top-52)    |             |
 |     | estimate. The column came to 54% and a 600 x |          | 615 x 800 um. Both are reset from the    |                              |             |
 |     | 800 um tile to 53%.                          |          | first synthesis.                         |                              |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
@@ -132,12 +132,16 @@ matched. Finding 9 passed in flat timing of both levels with their sign-off para
 groups hold at the fast corner (top to tile 0 with at least 0.132 ns, tile to tile with at least
 0.874 ns), and the skew across all core registers is 0.649 ns at the slow corner and 0.361 ns at
 the fast corner. Finding 10 passed, since every SRAM input meets setup at the slow corner in
-sign-off and in flat timing (worst setup of the whole design +0.173 ns). Finding 8 failed the other
-way round from the review: the column is 52.8% full in the routed database (50.9% at placement)
-against the 52% target, after the clock tree, hold buffers and antenna diodes, while each tile is
-49.7% full (run tile-corner-rc). Both miss the rule that a routed figure must round to 52%. The
-tile and the column are being rebuilt at sizes derived from these routed cell areas (MVPP
-specification, section 5.2), and their utilization has not been measured yet.
+sign-off and in flat timing (worst setup of the whole design +0.173 ns). Finding 8 first failed the
+other way round from the review: the column was 52.8% full in the routed database (50.9% at
+placement), after the clock tree, hold buffers and antenna diodes, while each tile was 49.7% full
+(run tile-corner-rc). The tile and the column were then rebuilt at sizes derived from those routed
+cell areas (MVPP specification, section 5.2), and the routed figures round to 52%: the tile is
+51.92% full (run tile-52-final) and the column 51.57% (run top-52).
+
+The figures of findings 9 and 10 above come from run top-pins. On the final database of run top-52
+flat timing gives at least 0.092 ns for top to tile 0 and 0.840 ns tile to tile, skew of 0.662 ns
+slow and 0.356 ns fast, and setup of +0.175 ns.
 
 2. Findings 11 to 15
 ====================

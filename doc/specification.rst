@@ -794,7 +794,7 @@ The cell areas come from the previous floorplan, whose tile was 726.24 um wide a
 2,280.96 um, and which the routed cells filled to 49.7% (run tile-corner-rc) and 52.8% (run
 top-pins), outside the rule above. With the same cell areas the new sizes give 51.99% in the tile
 and 52.01% in the column. Routed, the tile came to 51.92% (282,502 um² of cells, run
-tile-52-final) once its clock tree spaced its buffers at 100 um, and the column to 51.56% (run
+tile-52-final) once its clock tree spaced its buffers at 100 um, and the column to 51.57% (run
 top-52, database after both ECO rounds), since the top's shorter clock tree took 5,800 um² less
 than the one that the width was derived from.
 

@@ -69,3 +69,10 @@ tile-52,mvpp_tile,grt,-0.434,-34.1,,0,not run,286780,,uncommitted,tile/outline-5
 tile-52,mvpp_tile,signoff-partial,0.089,0,0.040,0,0,287009,19828,uncommitted,tile/outline-52.rst
 tile-52-d100,mvpp_tile,grt,-0.390,-32.4,,0,not run,282257,,uncommitted,tile/outline-52.rst
 tile-52-final,mvpp_tile,signoff,0.117,0,0.042,0,0,282502,19612,06beda4,tile/outline-52.rst
+top-tree-study,mvpp,cts,,,,,not run,,,uncommitted,top/clock-tree-cause.rst
+top-52-r1,mvpp,grt,,,,25,not run,,,uncommitted,top/vector-gap.rst
+top-52,mvpp,grt,,,,0,not run,,,66fd68b,top/vector-gap.rst
+top-52,mvpp,route,0.011,,0.005,0,3,,,66fd68b,top/vector-gap.rst
+top-52-eco,mvpp,eco,-0.200,,0.089,0,0,,,285901a,top/clock-tree-cause.rst
+top-52-pins,mvpp,eco,,,,0,0,,,uncommitted,top/clock-tree-cause.rst
+top-52-trim,mvpp,signoff-partial,0.268,0,0.084,0,not run,,,285901a,top/clock-tree-cause.rst

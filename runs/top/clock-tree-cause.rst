@@ -66,7 +66,8 @@ Hold buffers at the tree stage              599             514
 ------------------
 
 Run top-52 is the top at the 52% outline with the changes above. The ECO
-figures come from its first ECO round on sign-off parasitics.
+figures come from its first ECO round on sign-off parasitics, the skew from
+flat timing of each run's final database.
 
 ===========================================  ===============  ===============
 Figure                                       top-pins         top-52
@@ -77,9 +78,42 @@ Leaf delays at the tree stage                3 (0.4 ns)       52 at 52 leaves
 Delays at the root                           0                5
 ECO leaf delays                              577 at 410       173 at 143
 ECO leaves upsized for clock slew            11               15
+Skew, all core registers, flat, slow         0.649 ns         0.662 ns
+Skew, all core registers, flat, fast         0.361 ns         0.356 ns
 ===========================================  ===============  ===============
 
 The spread that the ECO starts from is still 2.456 to 3.188 ns at the slow
 corner on sign-off parasitics (late end 3.050 ns), because the detours
 round the SRAMs are only seen once the tree is routed. The tree stage
 cannot remove that part, and the ECO keeps it.
+
+4 ECO rounds of run top-52
+--------------------------
+
+The table gives the three rounds on the routed base database. Each round
+reads sign-off's extraction of the database before it, and each result
+line is sign-off's slack, electrical and clock checks on the round's
+database.
+
+=============================  ===================  ===================  ===================
+Step                           eco (full)           pins (electrical)    trim (electrical)
+=============================  ===================  ===================  ===================
+Leaf delays                    173 at 143 leaves    none                 none
+Leaves upsized, threshold      15, 0.15 ns          0, 0.15 ns           8, 0.11 ns
+Clock leaf splits              0                    12                   3
+Drivers buffered               6                    2                    1
+SRAM grid stripes removed      3                    none                 none
+Nets routed again              465                  70                   44
+Setup, slow                    -0.200 ns            passed               +0.268 ns
+Hold, fast                     +0.089 ns            passed               +0.084 ns
+Electrical                     2 pins over          1 pin over           pass
+Clock slew, typical            2 pins over          2 pins over          pass
+=============================  ===================  ===================  ===================
+
+The pins round ran with a leaf threshold of 0.15 ns, before the threshold
+became 0.11 ns and the split also reached sinks north and south of a leaf
+(commit 285901a). A rebuild from the committed scripts applies 0.11 ns in
+both electrical rounds, so its database will differ in a few clock leaves
+from the one recorded here. Its figures for the pins round were read from
+the summary lines of a whole sign-off run that was stopped in DRC once the
+trim round had replaced that database.
