@@ -24,9 +24,11 @@ and a 2,316.48 um column, in a die of 5,166.72 x 1,622.88 um.
   it, so the top is not signed off and the design is not signed off at its targets.
   - A sign-off run of every check except DRC gave 29 passes and no failure on it, both goals
     included (`SIGNOFF PARTIAL mvpp: 29 passed; not run: drc, record`).
-  - The previous database of the same run (variant `pins`) passed DRC-free checks as well,
+  - The previous database of the same run (variant `pins`) passed the other checks as well,
     except two clock pins and one driver over their limits, which the trim round fixed. Its DRC
     run was stopped unfinished when that database was superseded.
+  - That `pins` round ran with an earlier clock leaf threshold (0.15 ns, now 0.11 ns), so a
+    rebuild from the committed scripts will differ from run top-52 in a few clock leaves.
 - **Own checks:** all pass on the final databases of both levels. The column is 51.57% full,
   within the 51.5% to 52.5% band that rounds to 52%.
 
