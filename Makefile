@@ -62,23 +62,32 @@ ci-flow:
 # ----------------------------------------------------------------------------
 
 # The tile is built and signed off first, its views feed the top, and the
-# project's own checks follow the whole runs. Failures stand in
-# signoff/pending until they are fixed.
+# project's own checks and the hand-off views follow the whole runs. A
+# failing verdict does not stop the rebuild: a level's run, the own checks
+# or the views that fail are named in $(BUILD)/signoff-failed, and the
+# target fails at its end if any did.
+# Failures stand in signoff/pending until they are fixed.
+SIGNOFF_ARGS ?= -j 12
+SIGNOFF_FAILED = $(BUILD)/signoff-failed
+
 signoff:
+	mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) tile-final
 	$(MAKE) tile-abstract TILE_VIEW_SOURCE=6_final
-	$(SIGNOFF) run $(TILE_CONFIG)
+	$(SIGNOFF) run $(TILE_CONFIG) $(SIGNOFF_ARGS) || echo mvpp_tile >> $(SIGNOFF_FAILED)
 	$(MAKE) top-finish
 	$(MAKE) top-eco-parasitics top-eco
 	$(MAKE) top-pins-parasitics top-pins
 	$(MAKE) top-trim-parasitics top-trim
-	$(SIGNOFF) run $(TOP_CONFIG)
-	$(MAKE) xcheck xcheck-selftest scan-shift scan-shift-selftest scan-shift-top scan-shift-top-selftest \
+	$(SIGNOFF) run $(TOP_CONFIG) $(SIGNOFF_ARGS) || echo mvpp >> $(SIGNOFF_FAILED)
+	$(MAKE) -k xcheck xcheck-selftest scan-shift scan-shift-selftest scan-shift-top scan-shift-top-selftest \
 	  tile-check-floorplan check-floorplan-selftest tile-util-selftest \
 	  top-check-floorplan top-check-floorplan-selftest top-util-selftest \
 	  top-crossings top-crossings-selftest flat-timing flat-timing-selftest ir-sum ir-sum-selftest \
 	  TILE_CHECK_DB=$(TILE_RESULTS)/6_final.odb TOP_CHECK_DB=$(TOP_FINAL)/6_final.odb \
-	  CHECK_CHAINS=$(TOP_RESULTS)/mvpp.chains
+	  CHECK_CHAINS=$(TOP_RESULTS)/mvpp.chains || echo own-checks >> $(SIGNOFF_FAILED)
+	$(MAKE) views views-check views-check-selftest || echo views >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: no pass on $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD)/*
