@@ -10,7 +10,7 @@ BUILD       ?= build
 TILE_CONFIG := signoff/mvpp_tile.toml
 TOP_CONFIG  := signoff/mvpp.toml
 
-.PHONY: all test bench mutants ci-flow signoff views clean
+.PHONY: all test bench mutants ci-flow signoff release views clean
 
 all: test
 
@@ -66,7 +66,8 @@ ci-flow:
 # failing verdict does not stop the rebuild: a level's run, the own checks
 # or the views that fail are named in $(BUILD)/signoff-failed, and the
 # target fails at its end if any did.
-# Failures stand in signoff/pending until they are fixed.
+# Failures stand in signoff/pending until they are fixed. SIGNOFF_ARGS may
+# add --record, to write both levels' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?= -j 12
 SIGNOFF_FAILED = $(BUILD)/signoff-failed
 
@@ -88,6 +89,15 @@ signoff:
 	  CHECK_CHAINS=$(TOP_RESULTS)/mvpp.chains || echo own-checks >> $(SIGNOFF_FAILED)
 	$(MAKE) views views-check views-check-selftest || echo views >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: no pass on $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+
+# The release bars on both levels' databases as built. A release compares
+# its figures with runs/signoff.csv, which a run of its own writes first
+# (--release and --record are not taken together), and allows no open item.
+release:
+	status=0; \
+	$(SIGNOFF) run $(TILE_CONFIG) --release $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(TOP_CONFIG) --release $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -76,3 +76,4 @@ top-52,mvpp,route,0.011,,0.005,0,3,,,66fd68b,top/vector-gap.rst
 top-52-eco,mvpp,eco,-0.200,,0.089,0,0,,,285901a,top/clock-tree-cause.rst
 top-52-pins,mvpp,eco,,,,0,0,,,uncommitted,top/clock-tree-cause.rst
 top-52-trim,mvpp,signoff-partial,0.268,0,0.084,0,not run,,,285901a,top/clock-tree-cause.rst
+top-52-release,mvpp,signoff-release,0.268,0,0.084,0,0,406264,,a3c1694,top/signoff-52.rst

@@ -45,3 +45,24 @@ about 30 minutes, when the trim round replaced it; every other check of
 that run had passed except electrical (one driver at 321.7 fF) and clock
 slew at the typical corner (two pins at 164.7 ps), which the trim round
 fixed.
+
+Release run
+-----------
+
+The same database was then given ``signoff run signoff/mvpp.toml --release
+-j 5`` (run top-52-release, commit a3c1694, 25 minutes)::
+
+  SIGNOFF FAIL mvpp (not signed off): 30 passed; failed: record;
+  not applicable: frozen, rebuilt, faults
+
+DRC passed in 774 s, without the kit's extra rules, which a release of over
+10,000 cells leaves out. LVS passed again. The only failure is the record:
+``runs/signoff.csv`` still held the figures of the top before the 52%
+outline (cell area 421,360 um2, power 143.94 mW, wire length 2,496,600 um),
+and this run was not made with ``--record``. The figures of this run were
+those of the partial run above: setup +0.268 ns, hold +0.084 ns, cell area
+406,264 um2, power 136.84 mW, wire length 2,444,500 um.
+
+This run answers whether the top's final layout is DRC clean; its verdict
+is superseded by the rebuild from a clean checkout, whose run records the
+figures.
