@@ -37,8 +37,8 @@ with the tile's.
 
 
 The views are made from the final database of each level: the tile's ``6_final.odb``, and the
-top's in the variant that ``signoff/mvpp.toml`` names as ``top_results`` (now ``pins``, the base
-route followed by its two ECO rounds). Sign-off's extraction
+top's in the variant that ``signoff/mvpp.toml`` names as ``top_results`` (now ``trim``, the base
+route followed by its three ECO rounds). Sign-off's extraction
 (``signoff run --only parasitics``) is run first, and every view but the GDS is written from the
 copy of the database that sign-off extracted, whose names match its SPEF. The views are written
 as follows.
@@ -124,7 +124,8 @@ plus that mean arrival. ``clk`` enters on the notch face at its south end, next 
 
 The insertion delays are stated in each timing model: ``min_clock_tree_path`` and
 ``max_clock_tree_path`` give the earliest and latest register, and the comment gives the mean.
-The tile's views of run tile-52-final give the figures below, for the rising edge.
+The tile's views of run rebuild-1.0 give the figures below, for the rising edge. They equal
+those of run tile-52-final, whose database the rebuild repeated.
 
 +--------------------------+-----------+-----------+-----------+
 | Tile, ``west_clock[0]``  | Earliest  | Latest    | Mean      |
@@ -135,14 +136,14 @@ The tile's views of run tile-52-final give the figures below, for the rising edg
 +--------------------------+-----------+-----------+-----------+
 
 
-The top's views of run top-52 (its ``pins`` variant, around the tile of run tile-52-final) give
+The top's views of run rebuild-1.0 (its ``trim`` variant) give
 the figures below, for the registers clocked on the rising edge of each pin. The mean counts the
 top's own registers, as sign-off does, and the earliest and latest arrivals are the model's.
 
 +-------------------+---------+-----------+-----------+-----------+
 | Top               | Corner  | Earliest  | Latest    | Mean      |
 +===================+=========+===========+===========+===========+
-| ``clk``           | Slow    | 2.083 ns  | 3.180 ns  | 2.724 ns  |
+| ``clk``           | Slow    | 2.085 ns  | 3.197 ns  | 2.723 ns  |
 +-------------------+---------+-----------+-----------+-----------+
 | ``clk``           | Fast    | 0.873 ns  | 1.394 ns  | 1.185 ns  |
 +-------------------+---------+-----------+-----------+-----------+
@@ -152,8 +153,8 @@ top's own registers, as sign-off does, and the earliest and latest arrivals are 
 +-------------------+---------+-----------+-----------+-----------+
 
 
-The skew across all core registers, tiles included, was 0.649 ns at the slow corner and 0.361 ns
-at the fast corner in flat timing of run top-pins, the last run that measured it.
+The skew across all core registers, tiles included, was 0.676 ns at the slow corner and 0.356 ns
+at the fast corner in flat timing of run rebuild-1.0, with sign-off's parasitics of both levels.
 
 4. Resets
 =========
@@ -227,9 +228,9 @@ drops of the two levels add. The chip's own drop up to the pins is outside it.
 +-------+-------------------------------------------+--------+-----------+--------------------+
 | Level | Measured between                          | Limit  | Measured  | Run                |
 +=======+===========================================+========+===========+====================+
-| Top   | TopMetal2 pins and the tile pins and cells| 1.5%   | 0.09%     | top-pins           |
+| Top   | TopMetal2 pins and the tile pins and cells| 1.5%   | 0.10%     | rebuild-1.0        |
 +-------+-------------------------------------------+--------+-----------+--------------------+
-| Tile  | Metal5 pins and the tile's cells          | 1.5%   | 0.09%     | tile-52-final      |
+| Tile  | Metal5 pins and the tile's cells          | 1.5%   | 0.09%     | rebuild-1.0        |
 +-------+-------------------------------------------+--------+-----------+--------------------+
 
 
@@ -256,9 +257,8 @@ The scan ports are on the west edge. There are 12 chains, each running from ``sc
 +--------------------+----------------------------------------------+-----------+
 
 
-The chain files of runs top-52 and tile-52-final give these lengths, the same as in run top-pins,
-in which every chain shifted its full length in the scan shift simulation (``make
-scan-shift-top``). Chains 4 to 11 pass through the tiles west of their own tile as feedthroughs,
+The chain files of run rebuild-1.0 give these lengths, and every chain shifted its full length
+in the scan shift simulation of that run (``make scan-shift-top``). Chains 4 to 11 pass through the tiles west of their own tile as feedthroughs,
 so chains 10 and 11 cross tiles 0 to 2 before they reach tile 3.
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz, in phase. With
@@ -341,8 +341,8 @@ The budget check reads nominal arcs, while sign-off times the layout with 5% der
 clock arrival at the reference register. For the tile's ``west_lane[5]`` at the slow corner its
 setup and hold slacks both came out 0.15 ns above those of a timing session on the layout with the
 same SDC and parasitics, so it does not stand in for sign-off's timing. The tile's views of run
-tile-52-final pass every item, with the least budget slack 0.103 ns (an output minimum at the fast
-corner), and so do the top's views of run top-52, with the least budget slack 0.158 ns (an APB
+rebuild-1.0 pass every item, with the least budget slack 0.103 ns (an output minimum at the fast
+corner), and so do the top's views of the same run, with the least budget slack 0.158 ns (an APB
 output minimum).
 
 ``make views-check-selftest`` first checks the views as built, which must pass, and then copies of
@@ -353,14 +353,13 @@ a TopMetal2 obstruction over the notch.
 11. Sign-off status
 ===================
 
-The tile's views are those of run tile-52-final, which gave SIGNOFF PASS in a whole sign-off run.
-The top's views are those of the ``pins`` variant of run top-52, which had not been through a
-whole sign-off run when they were written. The last whole sign-off run of the top, top-pins, gave
-SIGNOFF PASS around the earlier, wider tile. The column was 52.8% full in that run against the 52%
-limit of the specification, and that miss stands in ``signoff/pending``. If the top's final
-variant changes, ``top_results`` in ``signoff/mvpp.toml`` names it, and ``make views`` follows it.
-
-DRC and LVS of the top take the tiles and the SRAMs as black boxes, the tile having passed its own
-DRC and LVS on the same GDS. Flat timing of both levels, the scan shift simulation and the
-floorplan checks are the project's own and are run by ``make signoff``. Until the README reports a
-passing sign-off of both levels at every target, the views in ``build/views/`` are preliminary.
+The views in ``build/views/`` are those of run rebuild-1.0, the rebuild of both levels from a
+clean checkout. In that run both levels gave SIGNOFF PASS in a release run
+(``signoff run --release``): the tile with 29 checks and the top with 31, both goals met. The
+release leaves out the kit's extra DRC rules for a design of over 10,000 cells, and the top's
+database of the rebuild has not been through them; its own DRC and LVS take the tiles and the
+SRAMs as black boxes, the tile having passed its own DRC and LVS on the same GDS. Flat timing
+of both levels, the scan shift simulation, the floorplan, crossing and IR checks are the
+project's own, and all passed on the rebuild's databases. ``runs/release/rebuild-1.0.rst`` gives
+the run, its duration and its verdicts. If the top's final variant changes, ``top_results`` in
+``signoff/mvpp.toml`` names it, and ``make views`` follows it.

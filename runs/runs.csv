@@ -77,3 +77,5 @@ top-52-eco,mvpp,eco,-0.200,,0.089,0,0,,,285901a,top/clock-tree-cause.rst
 top-52-pins,mvpp,eco,,,,0,0,,,uncommitted,top/clock-tree-cause.rst
 top-52-trim,mvpp,signoff-partial,0.268,0,0.084,0,not run,,,285901a,top/clock-tree-cause.rst
 top-52-release,mvpp,signoff-release,0.268,0,0.084,0,0,406264,,a3c1694,top/signoff-52.rst
+rebuild-1.0,mvpp_tile,release,0.117,0,0.042,0,0,282502,,a3c1694,release/rebuild-1.0.rst
+rebuild-1.0,mvpp,release,0.264,0,0.100,0,0,406574,,a3c1694,release/rebuild-1.0.rst

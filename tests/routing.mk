@@ -31,14 +31,15 @@ top-check-floorplan:
 
 # The check must fail on a top with u_vector1 mirrored, cand_tdata[0] off
 # the face to the notch, u_tile3 moved east and two flip-flops of chain 0
-# swapped in the chain order.
+# swapped in the chain order. The chain file is CHECK_CHAINS where given,
+# since the ECO variants' folders have none.
 TOP_CHECK_BAD = $(TOP_CHECK_WORK)/selftest/bad_top
 
 top-check-floorplan-selftest:
 	mkdir -p $(TOP_CHECK_WORK)/selftest
 	rm -f $(TOP_CHECK_BAD).odb $(TOP_CHECK_BAD).chains
 	CASE_DB_IN=$(TOP_CHECK_DB) CASE_DB_OUT=$(TOP_CHECK_BAD).odb \
-	CASE_CHAINS_IN=$(dir $(TOP_CHECK_DB))mvpp.chains CASE_CHAINS_OUT=$(TOP_CHECK_BAD).chains \
+	CASE_CHAINS_IN=$(or $(CHECK_CHAINS),$(dir $(TOP_CHECK_DB))mvpp.chains) CASE_CHAINS_OUT=$(TOP_CHECK_BAD).chains \
 	  openroad -no_init -threads 4 -exit tests/cases/floorplan_bad_top.tcl
 	test -s $(TOP_CHECK_BAD).odb
 	test -s $(TOP_CHECK_BAD).chains
