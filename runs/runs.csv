@@ -79,3 +79,6 @@ top-52-trim,mvpp,signoff-partial,0.268,0,0.084,0,not run,,,285901a,top/clock-tre
 top-52-release,mvpp,signoff-release,0.268,0,0.084,0,0,406264,,a3c1694,top/signoff-52.rst
 rebuild-1.0,mvpp_tile,release,0.117,0,0.042,0,0,282502,,a3c1694,release/rebuild-1.0.rst
 rebuild-1.0,mvpp,release,0.264,0,0.100,0,0,406574,,a3c1694,release/rebuild-1.0.rst
+edge-stripes-1,mvpp,route,,,,0,2,,,uncommitted,top/edge-stripes.rst
+edge-stripes-2,mvpp,grt,,,,0,not run,,,uncommitted,top/edge-stripes.rst
+top-52-drc-extra,mvpp,drc,,,,,0,,,a3c1694,top/signoff-52.rst

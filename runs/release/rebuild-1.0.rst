@@ -124,6 +124,7 @@ Weaknesses
   0.722 ns. The margin rests on sign-off's extraction.
 - The top's database has not been through the kit's extra DRC rules; the
   release leaves them out, and a run of them is listed in
-  ``signoff/pending``.
+  ``signoff/pending``. The final database of run top-52, which differs in
+  a few clock leaves, passed them (runs/top/signoff-52.rst).
 - ``make signoff`` as now written has not been run through to its end in
   one piece: in this run its sign-off steps were made by hand after it.

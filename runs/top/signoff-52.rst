@@ -66,3 +66,16 @@ those of the partial run above: setup +0.268 ns, hold +0.084 ns, cell area
 This run answers whether the top's final layout is DRC clean; its verdict
 is superseded by the rebuild from a clean checkout, whose run records the
 figures.
+
+DRC with the kit's extra rules
+------------------------------
+
+The same database was given ``signoff run signoff/mvpp.toml --only drc -j 3``
+(run top-52-drc-extra, commit a3c1694), which runs the main and the extra
+rules::
+
+  PASS  drc          3 of 3 items passed, 11074 s
+
+Every extra deck found no marker. The latch-up deck (LU.c, LU.c1) took
+10,719 s on one thread, and the whole check 3 hours 5 minutes. The
+database of run rebuild-1.0 has not been given the extra rules.

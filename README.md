@@ -102,15 +102,18 @@ The build folder `build/` is a link to a folder outside the checkout and is neve
 Open items stand in `signoff/pending`, a row each, with their figures.
 
 - The kit's extra DRC rules have not been run on the top's release database. A release of over
-  10,000 cells leaves them out, as `signoff` defines it; a whole run with them takes about
-  2.5 hours at the top.
+  10,000 cells leaves them out, as `signoff` defines it. The final database of run top-52, which
+  differs from it in a few clock leaves, passed them (run top-52-drc-extra, 3 hours 5 minutes,
+  the latch-up deck on one thread).
 - `make signoff` has not run to its end in one piece with every step passing. In run rebuild-1.0
   it rebuilt both levels, the ECO rounds, the own checks and the views in 176 minutes, but its
   sign-off runs were refused (`--release` with `--record`) and were made after it. The target
   now runs the whole runs, and `make release` the release bars.
 - The top's base route spends most of its 83 minutes on six Metal5 shorts where an SRAM's grid
-  stripe passes a mirrored SRAM's pin edge; the first ECO round removes those stripes. Removing
-  them in the grid script would save that time.
+  stripe passes a mirrored SRAM's pin edge; the first ECO round removes those stripes. Two
+  attempts to remove them at the PDN step ([runs/top/edge-stripes.rst](runs/top/edge-stripes.rst))
+  moved the shorts to another SRAM's edge, or changed the placement so that repair after global
+  routing stalled; neither is committed.
 - Flat skew across all core registers is 0.676 ns against 0.7 ns. The flow's own extraction of
   the same database reads 0.722 ns, so the margin rests on sign-off's extraction.
 - The ten surviving mutants are traced in `runs/tests/mutants.rst`, each with the reason why no
