@@ -40,6 +40,11 @@ change is committed.
    - ``repair_design`` after global routing then made no progress past
      its 7,000th net for over 10 minutes. The same step takes 17 s in
      rebuild-1.0.
+   - A backtrace of the stalled process showed ``repair_design`` buffering
+     one long wire repeater by repeater (``repairNetWire`` nested over ten
+     levels), each repeater's parasitics asking for an incremental global
+     route that ran the maze stage (``updateDirtyRoutes``,
+     ``mazeRouteMSMD``).
    - The run was stopped before detailed routing, twice, at the same
      point.
 
@@ -47,6 +52,7 @@ Next step
 ---------
 
 The stall comes before detailed routing, so the second attempt says
-nothing yet about the router's time. Its cause is to be read from the
-stalled net, and the change must then go through a whole top run before it
-replaces the ECO's removal.
+nothing yet about the router's time. The net that ``repair_design``
+buffers is still to be named (its slew or length against the run
+rebuild-1.0), and the change must then go through a whole top run before
+it replaces the ECO's removal.
