@@ -25,7 +25,10 @@ file that makes the design is the same at the release commit, which carries the 
 - **Own checks:** all pass on the release databases, each with a self-test that fails on a bad
   input: floorplan and utilization (tile 51.92%, column 51.58%), straight crossings, scan shift
   through all 12 chains, flat timing of both levels, the IR drop of both levels together, the
-  four-state reset check, and the hand-off views held to each other.
+  four-state reset check, and the hand-off views held to each other. Flat timing, the IR sum and
+  the top's floorplan self-test failed inside the rebuild command, the first two for want of the
+  top's sign-off run, which the command could not start, and passed when run after it (see the
+  record).
 
 The design is signed off at its targets by the release bars of `signoff`. What the release does
 not cover is listed under open items below.
