@@ -61,42 +61,72 @@ ci-flow:
 # Full sign-off of both levels from a clean checkout
 # ----------------------------------------------------------------------------
 
-# The tile is built and signed off first, its views feed the top, and the
-# project's own checks and the hand-off views follow the whole runs. A
-# failing verdict does not stop the rebuild: a level's run, the own checks
+# The tile is built first and its views feed the top. The tile's whole run
+# goes on beside the top's build, and the hand-off views and the own checks
+# that read only the databases go on beside the top's whole run; flat timing
+# and the IR sum read that run's extraction and report, so they come last.
+# A failing verdict does not stop the rebuild: a level's run, the own checks
 # or the views that fail are named in $(BUILD)/signoff-failed, and the
-# target fails at its end if any did.
+# target fails at its end if any did. Each whole run writes its output to
+# $(BUILD)/signoff-<level>.log.
 # Failures stand in signoff/pending until they are fixed. SIGNOFF_ARGS may
 # add --record, to write both levels' figures to runs/signoff.csv.
 SIGNOFF_ARGS ?= -j 12
 SIGNOFF_FAILED = $(BUILD)/signoff-failed
 
+OWN_CHECK_ARGS = TILE_CHECK_DB=$(TILE_RESULTS)/6_final.odb TOP_CHECK_DB=$(TOP_FINAL)/6_final.odb \
+                 CHECK_CHAINS=$(TOP_RESULTS)/mvpp.chains
+OWN_CHECKS_LAYOUT = xcheck xcheck-selftest scan-shift scan-shift-selftest scan-shift-top scan-shift-top-selftest \
+                    tile-check-floorplan check-floorplan-selftest tile-util-selftest \
+                    top-check-floorplan top-check-floorplan-selftest top-util-selftest \
+                    top-crossings top-crossings-selftest
+OWN_CHECKS_SIGNOFF = flat-timing flat-timing-selftest ir-sum ir-sum-selftest
+
+.PHONY: signoff-tile-run signoff-top-run signoff-top-build signoff-beside-top
+
 signoff:
 	mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) tile-final
 	$(MAKE) tile-abstract TILE_VIEW_SOURCE=6_final
-	$(SIGNOFF) run $(TILE_CONFIG) $(SIGNOFF_ARGS) || echo mvpp_tile >> $(SIGNOFF_FAILED)
+	$(MAKE) signoff-tile-run & tile_run=$$!; \
+	$(MAKE) signoff-top-build; status=$$?; wait $$tile_run; exit $$status
+	$(MAKE) signoff-beside-top & beside=$$!; \
+	$(MAKE) signoff-top-run; wait $$beside
+	$(MAKE) -k $(OWN_CHECKS_SIGNOFF) $(OWN_CHECK_ARGS) || echo own-checks-signoff >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: no pass on $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+
+signoff-tile-run:
+	$(SIGNOFF) run $(TILE_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff-mvpp_tile.log 2>&1 \
+	  || echo mvpp_tile >> $(SIGNOFF_FAILED)
+	tail -n 1 $(BUILD)/signoff-mvpp_tile.log
+
+signoff-top-run:
+	$(SIGNOFF) run $(TOP_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff-mvpp.log 2>&1 \
+	  || echo mvpp >> $(SIGNOFF_FAILED)
+	tail -n 1 $(BUILD)/signoff-mvpp.log
+
+# The top's base route and its three ECO rounds
+signoff-top-build:
 	$(MAKE) top-finish
 	$(MAKE) top-eco-parasitics top-eco
 	$(MAKE) top-pins-parasitics top-pins
 	$(MAKE) top-trim-parasitics top-trim
-	$(SIGNOFF) run $(TOP_CONFIG) $(SIGNOFF_ARGS) || echo mvpp >> $(SIGNOFF_FAILED)
-	$(MAKE) -k xcheck xcheck-selftest scan-shift scan-shift-selftest scan-shift-top scan-shift-top-selftest \
-	  tile-check-floorplan check-floorplan-selftest tile-util-selftest \
-	  top-check-floorplan top-check-floorplan-selftest top-util-selftest \
-	  top-crossings top-crossings-selftest flat-timing flat-timing-selftest ir-sum ir-sum-selftest \
-	  TILE_CHECK_DB=$(TILE_RESULTS)/6_final.odb TOP_CHECK_DB=$(TOP_FINAL)/6_final.odb \
-	  CHECK_CHAINS=$(TOP_RESULTS)/mvpp.chains || echo own-checks >> $(SIGNOFF_FAILED)
-	$(MAKE) views views-check views-check-selftest || echo views >> $(SIGNOFF_FAILED)
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: no pass on $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
-# The release bars on both levels' databases as built. A release compares
-# its figures with runs/signoff.csv, which a run of its own writes first
-# (--release and --record are not taken together), and allows no open item.
+signoff-beside-top:
+	$(MAKE) views views-check views-check-selftest || echo views >> $(SIGNOFF_FAILED)
+	$(MAKE) -k $(OWN_CHECKS_LAYOUT) $(OWN_CHECK_ARGS) || echo own-checks-layout >> $(SIGNOFF_FAILED)
+
+# The release bars on both levels' databases as built, the two levels side
+# by side. A release compares its figures with runs/signoff.csv, which a run
+# of its own writes first (--release and --record are not taken together),
+# and allows no open item.
 release:
+	mkdir -p $(BUILD)
+	$(SIGNOFF) run $(TILE_CONFIG) --release $(SIGNOFF_ARGS) > $(BUILD)/release-mvpp_tile.log 2>&1 & tile_run=$$!; \
 	status=0; \
-	$(SIGNOFF) run $(TILE_CONFIG) --release $(SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run $(TOP_CONFIG) --release $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(TOP_CONFIG) --release $(SIGNOFF_ARGS) > $(BUILD)/release-mvpp.log 2>&1 || status=1; \
+	wait $$tile_run || status=1; \
+	tail -n 1 $(BUILD)/release-mvpp_tile.log $(BUILD)/release-mvpp.log; \
 	exit $$status
 
 clean:
