@@ -495,6 +495,12 @@ Inside a tile, requests meet on the edge buffers and the window, as below.
 |                                  | rule (MVPP specification, section 3.4) keeps every use on the      |
 |                                  | intended value.                                                    |
 +----------------------------------+--------------------------------------------------------------------+
+| An exchange vector while the     | It is written into the edge buffer, because the buffers' write     |
+| tile is in reset                 | enables do not include the tile's reset. This is the one tile      |
+|                                  | input taken in reset. It does not occur in operation: a core reset |
+|                                  | reaches every tile and clears the exchange registers, and a tile   |
+|                                  | sends its first exchange after both neighbours have left reset.    |
++----------------------------------+--------------------------------------------------------------------+
 
 
 7.4 Resets and accesses

@@ -17,6 +17,12 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The tile alone, driven with lane sequences that the feeders never send
+[[extra_bench]]
+top = "mvpp_tile_tb"
+files = ["tb/mvpp_tile_tb.sv"]
+plusargs = ["+test=tile"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tile/mvpp_tile_func.sdc"]

@@ -17,6 +17,7 @@ model:
 
 cases:
 	$(PYTHON) model/make_cases.py --out tests/cases
+	$(PYTHON) tests/make_tile_cases.py --out tests/cases/tile
 
 # The committed generated cases must equal what the generator writes now
 cases-check:
@@ -24,6 +25,8 @@ cases-check:
 	$(PYTHON) model/make_cases.py --out $(CASES_FRESH)
 	diff <(cd tests/cases && ls *.hex) <(cd $(CASES_FRESH) && ls *.hex)
 	for file in $(CASES_FRESH)/*.hex; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
+	$(PYTHON) tests/make_tile_cases.py --out $(CASES_FRESH)/tile
+	cmp $(CASES_FRESH)/tile/tile.hex tests/cases/tile/tile.hex
 
 # Every bench run on a copy of the RTL with one evaluator a tile
 evaluators1:

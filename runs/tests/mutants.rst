@@ -7,22 +7,27 @@ it stood (``signoff run ... --only coverage,mutants -j 4``, runs
 27 of 30 mutants over all modules and 19 of 20 in control logic, and the top
 28 of 30 and 16 of 20. Every survivor was read in the mutated netlist and
 traced through the RTL. None of them can be told apart at the top's ports,
-so no new test kills one. The testbench and the case generator were then
-changed so that every bench run also runs on the EVALUATORS = 1 build.
-All run folders named below are under ``build/h-tests``.
+so no new test of the top kills one. The tile's survivors were then caught by
+a testbench of the tile alone (section 1). The testbench and the case
+generator were also changed so that every bench run also runs on the
+EVALUATORS = 1 build. All run folders named below are under
+``build/h-tests``, except those of the tile's own testbench, which are under
+``build/h-tilebench``.
 
 1 Survivors of the tile
 -----------------------
 
 The tile is tested where it stands, as the four tiles of the top's
-testbench. Sign-off's own proofs at the tile's ports find each of these
-mutants different there (``proofs/spread5.log`` to ``spread104.log``,
+testbench, and by a testbench of its own, which sign-off runs as an extra
+bench in the tile's coverage and mutant checks. With the top's testbench
+alone four mutants survive. Sign-off's own proofs at the tile's ports find
+each of them different there (``proofs/spread5.log`` to ``spread104.log``,
 counterexamples in frames 0 to 17). Mutant 5 changes a port of the tile
 itself, and the others need lane sequences that the feeders never send,
 which the proof may take because the tile's inputs are free in it.
 
-The table gives each survivor, the change and the reason why no input at
-the top's ports shows it.
+The table gives each of these mutants, the change and the reason why no
+input at the top's ports shows it.
 
 ======  ===========================================  ==================================================
 Mutant  Change                                       Reason
@@ -51,9 +56,71 @@ Mutant  Change                                       Reason
         held vector names slot 1 and row 3           entry.
 ======  ===========================================  ==================================================
 
-Mutant 104 is the control survivor. A bench of the tile alone, driving
-lane sequences that the feeders never send, would kill 5, 18, 30 and 104 at
-the tile's ports. The project has none, and that is left open.
+Mutant 104 is in control logic.
+
+The tile's testbench (``tb/mvpp_tile_tb.sv``) drives every port of ``mvpp_tile`` and runs one
+script, ``tests/cases/tile/tile.hex``, which ``tests/make_tile_cases.py``
+writes. The generator keeps the window, the west buffer and the two east
+banks as the specification describes them, with its neighbour table, and
+takes each block's winner from the reference model's sweep over a patch of
+three by three blocks, in which a missing neighbour gets weight 0. A reset
+may keep or clear the stores, so after one the generator counts only
+missing entries as known. The testbench checks the return lane and both
+exchange outputs in the cycle that the specification's pipeline table gives
+(five edges after word 0 with two evaluators, six with one), and checks that
+no valid bit rises in any other cycle. It also checks the registers of the
+interface's register table: the reset register, the configuration, lanes 1
+to 3 and return lanes 1 to 3 with their held fields. The scan feedthroughs
+and the clock lines are checked as well, with west clock lines 1 to 3
+toggling in three different patterns.
+
+The script runs the parts below, in 1,486 clock cycles (0.04 s), and checks
+266 results.
+
+- Every store entry is written by the lane and seen alone by two blocks, in
+  which only that neighbour has a weight. Their candidates lie on the
+  entry's vector and one quarter pel from it in each direction, at lambda
+  255 and T 1023, so that any other value of the entry moves a winner.
+- The same blocks follow exchanges into the west buffer and into one east
+  bank, and the lane writing over them. A buffer vector on the lane carries
+  a window slot, which the window must ignore.
+- Random writes, exchanges and blocks run under four random configurations.
+  Further blocks have candidates that all reach the largest score
+  (392,320), ties at each index, and lambda or T at 0.
+- A reset comes in mid-traffic, with a block in flight. A block and four
+  lane vectors are sent during it, and another at the first edge after the
+  release, to entries that were missing before it. The entries are then
+  read from the first cycle after the reset.
+- The same reset is repeated in scan mode, where the reset comes straight
+  from ``west_reset_n``.
+
+The generator fails unless every one-bit change of an isolated entry, and
+every other value sent to the tile, moves the winner of one of its two
+blocks. With a cost step of 48 in place of 40 it failed on the first entry,
+as it should. The run passes on the EVALUATORS = 1 build as well, in a copy
+of the RTL.
+
+With the tile's testbench the mutant check catches all four (run
+``final``), as the table shows.
+
+======  ============================================  ============================================
+Mutant  Sequence that shows it                        First failure in ``mutants/runs``
+======  ============================================  ============================================
+5       West clock lines 1 to 3 in three different    Edge 1: ``east_clock`` 0001, expected 0000
+        patterns
+18      East bank 1 filled by the lane and read by    Edge 319: index 2 (dx 480) on the return
+        column 59 in an even sweep, with no exchange  lane, expected index 3 (dx 481)
+        since
+30      A window vector sent during a reset to an     Edge 1,310: index 1 (dy 85), expected
+        entry that was missing before it, read in     index 2 (dy 86)
+        the first cycle after the reset
+104     A west and an east buffer vector naming       Edge 115: index 1 (dx -340), expected
+        window slot 1 and entry 3 (row 2), after      index 2 (dx -341)
+        that window entry was written
+======  ============================================  ============================================
+
+An extra bench does not count at a release, where the tile's figures stay at
+27 of 30 and 19 of 20, above the bars of 26 and 14.
 
 2 Survivors of the top
 ----------------------
@@ -199,37 +266,40 @@ row ``evaluators1-runs`` of ``signoff/pending`` no longer holds.
 ----------
 
 The table gives line and branch coverage of both levels with the changed
-testbench. Both stand above the 90% bar.
+testbench, and of the tile with its own testbench added. All stand above the
+90% bar.
 
-=======  ===================  ===================  ===========================
-Level    Lines                Branches             Run
-=======  ===================  ===================  ===========================
-Tile     100% (179 of 179)    97.7% (42 of 43)     ``mt/signoff/mutants_tile``
-Top      99.4% (901 of 906)   98.5% (329 of 334)   ``mt/signoff/mutants_top``
-=======  ===================  ===================  ===========================
+=========================  ===================  ===================  ===========================
+Level                      Lines                Branches             Run
+=========================  ===================  ===================  ===========================
+Tile                       100% (179 of 179)    97.7% (42 of 43)     ``mt/signoff/mutants_tile``
+Tile, with its testbench   100% (179 of 179)    100% (43 of 43)      ``final``
+Top                        99.4% (901 of 906)   98.5% (329 of 334)   ``mt/signoff/mutants_top``
+=========================  ===================  ===================  ===========================
 
-The points not reached are the scan-mode arms of the three reset
-multiplexers (``mvpp.sv:64``, ``mvpp_regs.sv:76``,
+The points that the top's testbench does not reach are the scan-mode arms of
+the three reset multiplexers (``mvpp.sv:64``, ``mvpp_regs.sv:76``,
 ``mvpp_tile_lanes.sv:107``), the hand-off's column 1 loads, which only the
 one-evaluator schedule uses (``mvpp_sequencer.sv:256``), and the saturated
-band tail counter (``mvpp_sequencer.sv:472``).
+band tail counter (``mvpp_sequencer.sv:472``). The tile's testbench reaches
+the one in ``mvpp_tile_lanes.sv`` with its reset in scan mode.
 
 6 Results
 ---------
 
 The table compares the runs before and after the changes.
 
-==============================  ===============  ===============
-Figure                          Before           After
-==============================  ===============  ===============
-Tile mutants, all               27 of 30         27 of 30
-Tile mutants, control           19 of 20         19 of 20
-Top mutants, all                28 of 30         28 of 30
-Top mutants, control            16 of 20         16 of 20
-Tile lines, branches            100%, 97.7%      100%, 97.7%
-Top lines, branches             99.4%, 98.5%     99.4%, 98.5%
-EVALUATORS = 1 runs passing     7 of 8           8 of 8
-==============================  ===============  ===============
+==============================  ===============  ===============  ==================
+Figure                          Before           After            With tile testbench
+==============================  ===============  ===============  ==================
+Tile mutants, all               27 of 30         27 of 30         30 of 30
+Tile mutants, control           19 of 20         19 of 20         20 of 20
+Top mutants, all                28 of 30         28 of 30         28 of 30
+Top mutants, control            16 of 20         16 of 20         16 of 20
+Tile lines, branches            100%, 97.7%      100%, 97.7%      100%, 100%
+Top lines, branches             99.4%, 98.5%     99.4%, 98.5%     99.4%, 98.5%
+EVALUATORS = 1 runs passing     7 of 8           8 of 8           8 of 8
+==============================  ===============  ===============  ==================
 
 The before runs are ``mut_tile`` and ``mut_top``, and the after runs are
 in ``mt``. The steps of ``make test`` were run there one by
@@ -237,14 +307,53 @@ one with four cores and took 538 s in all: 128 s for the tile's mutants and
 coverage, 350 s for the top's, 17 s for the eight one-evaluator runs and
 the rest for the model, the generated-case check, the benches and the
 four-state check with its self-test. CI gives the mutant runs eight cores.
+The last column gives the tile's run ``final``, with the tile's own
+testbench, and the top's figures from ``mt``, since nothing of the top
+changed.
+
+The tile's testbench adds one Verilator build to each of the two checks and
+runs of 0.04 s, and it was timed against the same checks without it, in
+runs of ``signoff run ... --only design,bench,coverage,mutants -j 4`` with
+another long run loading the machine. The runs without it used the tile's
+configuration as it stood and a copy without the extra bench. The table
+gives the times that sign-off printed.
+
+=================  ===============  ========  =======  =========
+Run                Tile testbench   Coverage  Mutants  Whole run
+=================  ===============  ========  =======  =========
+``before``         no               41 s      161 s    162 s
+``before2``        no               48 s      170 s    170 s
+``after1``         yes              55 s      172 s    173 s
+``after``          yes              39 s      184 s    185 s
+``final``          yes              30 s      150 s    151 s
+=================  ===============  ========  =======  =========
+
+The times with and without the testbench overlap (mutants 150 to 184 s
+against 161 to 170 s, coverage 30 to 55 s against 41 to 48 s), and the load
+of the other run sets the spread. The testbench itself costs one Verilator
+build in each check, beside the top's (about 12 s to verilate and 11 s to
+compile for the mutated design), and runs of 0.04 s. The four former
+survivors fail in it within 0.07 s each, and the equivalence proofs that
+sign-off ran on each survivor before are no longer needed. Runs ``after1``
+and ``after`` had the same testbench with a script of 264 results, two
+fewer than in ``final``.
 
 7 Not checked
 -------------
 
-- The equivalence of the ten survivors rests on the reasons above and on
+- The equivalence of the top's six survivors rests on the reasons above and on
   the port sequences of the eight runs, not on a completed proof.
-- The tile's survivors stay uncaught at the tile's own ports, for want of a
-  bench of the tile alone.
+- The tile's testbench counts in the coverage and mutant checks but not at a
+  release, nor in ``tests/evaluators1.sh``, which runs only the runs of
+  ``design.json``. It passed on an EVALUATORS = 1 copy of the RTL by hand.
+- A valid exchange input is written into the edge buffers while the tile is
+  in reset, because the buffers' write enables do not include the tile's
+  reset. This was found by reading the RTL and is not tested. The top never
+  sends one then, since assertion reaches all tiles at once and clears the
+  exchange registers, and a tile's first result comes five edges after it
+  leaves reset, by which time both its neighbours have left reset too. The
+  tile's testbench sends no exchange during a reset. The MVPP interface
+  description, section 7.3, gives this outcome.
 - The cause of a count of 29 at the top is inferred from the proof logs.
   No run here gave 29.
 - On the one-evaluator build only the resets of ``stripe_edge`` were placed

@@ -119,5 +119,7 @@ Open items stand in `signoff/pending`, a row each, with their figures.
   routing stalled; neither is committed.
 - Flat skew across all core registers is 0.676 ns against 0.7 ns. The flow's own extraction of
   the same database reads 0.722 ns, so the margin rests on sign-off's extraction.
-- The ten surviving mutants are traced in `runs/tests/mutants.rst`, each with the reason why no
-  input at the top's ports shows it. No new test kills one.
+- The top's six surviving mutants are traced in `runs/tests/mutants.rst`, each with the reason why
+  no input at the top's ports shows it. No new test kills one. The tile's four survivors of the
+  top's testbench are caught by the tile's own testbench (`tb/mvpp_tile_tb.sv`), which `signoff`
+  runs in the coverage and mutant checks but not at a release.
