@@ -194,10 +194,15 @@ for {set k 0} {$k < 4} {incr k} {
 
 # Routed, the clock wires that detour round the SRAMs leave some leaves of
 # the top's tree up to 0.9 ns behind others, more than the tree's global
-# route foresaw. Each leaf buffer whose registers come more than 0.35 ns
-# ahead of the late end (98th percentile, slow corner) gets delay buffers
-# ahead of it, each placed at the leaf. At 0.4 ns the first ECO left the
-# top's registers over 0.70 ns and all registers 0.702 ns apart.
+# route foresaw. Each leaf buffer whose earliest register comes more than
+# 0.35 ns ahead of the late end (98th percentile, slow corner) gets delay
+# buffers ahead of it, each placed at the leaf. At 0.4 ns the first ECO left
+# the top's registers over 0.70 ns and all registers 0.702 ns apart. The
+# count is rounded up from the leaf's earliest register, because single
+# early registers set the skew: rounded from the leaf's mean, one leaf got
+# no buffer and its first two registers ended 0.704 ns ahead of the latest
+# (run edge-stripes-3). No leaf's latest register is taken past the top's
+# latest.
 lassign [::clock_arrival::measure clk] name pins means
 set leaves {}
 set times {}
@@ -219,9 +224,15 @@ set delay_master [[ord::get_db] findMaster sg13g2_buf_2]
 set step 0.11e-9
 set added 0
 set moved 0
+set latest [lindex $times end]
+set held 0
 dict for {leaf arrivals} $leaves {
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set count [expr {min(8, int(round(($target - $mean) / $step)))}]
+  set count [expr {min(8, int(ceil(($target - [tcl::mathfunc::min {*}$arrivals]) / $step)))}]
+  set room  [expr {int(floor(($latest - [tcl::mathfunc::max {*}$arrivals]) / $step))}]
+  if {$room < $count} {
+    set count $room
+    incr held
+  }
   if {$count <= 0} continue
   set input [$leaf findITerm A]
   set box [$input getBBox]
@@ -241,7 +252,7 @@ dict for {leaf arrivals} $leaves {
   }
   incr moved
 }
-utl::info FLW 92 "$added delay buffers ahead of $moved of [dict size $leaves] leaves"
+utl::info FLW 92 "$added delay buffers ahead of $moved of [dict size $leaves] leaves, $held held back by the latest register"
 ::eco_connect $block
 
 }
@@ -446,47 +457,12 @@ report_worst_slack -min -digits 3
 # SRAM grid stripes over the pin edges
 # ----------------------------------------------------------------------------
 
-# On a mirrored SRAM the last Metal5 stripe of its grid reaches 0.66 um past
-# the pin edge, and the base route left shorts to it on nets that reach the
-# pins from Metal5 (vector memory 2 in run top-52). Such a stripe and the
-# vias inside it are taken out; the SRAM keeps its other stripes.
-proc ::eco_edge_stripes {block} {
-  set tech  [$block getTech]
-  set metal5 [$tech findLayer Metal5]
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]] || [$inst getOrient] ne "MX"} continue
-    set macro [$inst getBBox]
-    set edge  [$macro yMax]
-    foreach name {VDD VSS} {
-      foreach swire [[$block findNet $name] getSWires] {
-        set stripes {}
-        foreach box [$swire getWires] {
-          if {[$box isVia] || [$box getTechLayer] ne $metal5} continue
-          if {[$box yMin] < $edge && [$box yMax] > $edge &&
-              [$box xMin] < [$macro xMax] && [$box xMax] > [$macro xMin]} {
-            lappend stripes $box
-          }
-        }
-        foreach stripe $stripes {
-          set x0 [$stripe xMin]; set x1 [$stripe xMax]
-          set y0 [$stripe yMin]; set y1 [$stripe yMax]
-          foreach box [$swire getWires] {
-            if {[$box isVia] && [$box xMin] >= $x0 && [$box xMax] <= $x1 &&
-                [$box yMin] >= $y0 - 500 && [$box yMax] <= $y1 + 500} {
-              odb::dbSBox_destroy $box
-            }
-          }
-          odb::dbSBox_destroy $stripe
-          incr removed
-        }
-      }
-    }
-  }
-  return $removed
-}
+# The detailed route's hook (flow/top/route_layers.tcl) removes these
+# stripes. A base route built before that hook had them, so the full round
+# looks again before its own routing.
+source $::env(TOP_FLOW)/edge_stripes.tcl
 if {$::eco_mode eq "full"} {
-  utl::info FLW 84 "[::eco_edge_stripes $block] SRAM grid stripes over pin edges removed"
+  utl::info FLW 84 "[::remove_edge_stripes $block] SRAM grid stripes over SRAM edges removed"
 }
 
 # ----------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 # ============================================================================
 # route_layers.tcl
-# Detailed routing held to Metal2 to Metal5
+# Layers and supply clean-up ahead of detailed routing
 # ============================================================================
 
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -22,3 +22,14 @@ foreach bterm [$block getBTerms] {
   }
 }
 utl::info FLW 70 "$renamed nets renamed that carried a port's name without the port"
+
+# ----------------------------------------------------------------------------
+# SRAM grid stripes over the SRAM edges
+# ----------------------------------------------------------------------------
+
+# The stripes are removed here rather than in the grid step because the
+# placer reads the grid. Taken out there, they moved 15,207 instances in
+# global placement and stalled repair after global routing (run
+# edge-stripes-2), so floorplan to global route keep them.
+source $::env(TOP_FLOW)/edge_stripes.tcl
+utl::info FLW 84 "[::remove_edge_stripes $block] SRAM grid stripes over SRAM edges removed"
