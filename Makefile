@@ -116,17 +116,18 @@ signoff-beside-top:
 	$(MAKE) views views-check views-check-selftest || echo views >> $(SIGNOFF_FAILED)
 	$(MAKE) -k $(OWN_CHECKS_LAYOUT) $(OWN_CHECK_ARGS) || echo own-checks-layout >> $(SIGNOFF_FAILED)
 
-# The release bars on both levels' databases as built, the two levels side
-# by side. A release compares its figures with runs/signoff.csv, which a run
-# of its own writes first (--release and --record are not taken together),
-# and allows no open item.
+# The release bars on both levels' databases as built. A release compares
+# its figures with runs/signoff.csv, which a run of its own writes first
+# (--release and --record are not taken together), and allows no open item.
+# The tile goes first: the top's levels and power checks read the tile's
+# report, which the tile's run empties while it runs.
 release:
 	mkdir -p $(BUILD)
-	$(SIGNOFF) run $(TILE_CONFIG) --release $(SIGNOFF_ARGS) > $(BUILD)/release-mvpp_tile.log 2>&1 & tile_run=$$!; \
 	status=0; \
+	$(SIGNOFF) run $(TILE_CONFIG) --release $(SIGNOFF_ARGS) > $(BUILD)/release-mvpp_tile.log 2>&1 || status=1; \
+	tail -n 1 $(BUILD)/release-mvpp_tile.log; \
 	$(SIGNOFF) run $(TOP_CONFIG) --release $(SIGNOFF_ARGS) > $(BUILD)/release-mvpp.log 2>&1 || status=1; \
-	wait $$tile_run || status=1; \
-	tail -n 1 $(BUILD)/release-mvpp_tile.log $(BUILD)/release-mvpp.log; \
+	tail -n 1 $(BUILD)/release-mvpp.log; \
 	exit $$status
 
 clean:
