@@ -124,8 +124,8 @@ plus that mean arrival. ``clk`` enters on the notch face at its south end, next 
 
 The insertion delays are stated in each timing model: ``min_clock_tree_path`` and
 ``max_clock_tree_path`` give the earliest and latest register, and the comment gives the mean.
-The tile's views of run rebuild-1.0 give the figures below, for the rising edge. They equal
-those of run tile-52-final, whose database the rebuild repeated.
+The tile's views of run rebuild-3 give the figures below, for the rising edge. They equal
+those of runs rebuild-1.0 and tile-52-final, whose database the rebuilds repeated.
 
 +--------------------------+-----------+-----------+-----------+
 | Tile, ``west_clock[0]``  | Earliest  | Latest    | Mean      |
@@ -136,16 +136,16 @@ those of run tile-52-final, whose database the rebuild repeated.
 +--------------------------+-----------+-----------+-----------+
 
 
-The top's views of run rebuild-1.0 (its ``trim`` variant) give
+The top's views of run rebuild-3 (its ``trim`` variant) give
 the figures below, for the registers clocked on the rising edge of each pin. The mean counts the
 top's own registers, as sign-off does, and the earliest and latest arrivals are the model's.
 
 +-------------------+---------+-----------+-----------+-----------+
 | Top               | Corner  | Earliest  | Latest    | Mean      |
 +===================+=========+===========+===========+===========+
-| ``clk``           | Slow    | 2.085 ns  | 3.197 ns  | 2.723 ns  |
+| ``clk``           | Slow    | 2.091 ns  | 3.212 ns  | 2.756 ns  |
 +-------------------+---------+-----------+-----------+-----------+
-| ``clk``           | Fast    | 0.873 ns  | 1.394 ns  | 1.185 ns  |
+| ``clk``           | Fast    | 0.877 ns  | 1.396 ns  | 1.199 ns  |
 +-------------------+---------+-----------+-----------+-----------+
 | ``pclk``          | Slow    | 0.262 ns  | 0.280 ns  | 0.273 ns  |
 +-------------------+---------+-----------+-----------+-----------+
@@ -153,8 +153,8 @@ top's own registers, as sign-off does, and the earliest and latest arrivals are 
 +-------------------+---------+-----------+-----------+-----------+
 
 
-The skew across all core registers, tiles included, was 0.676 ns at the slow corner and 0.356 ns
-at the fast corner in flat timing of run rebuild-1.0, with sign-off's parasitics of both levels.
+The skew across all core registers, tiles included, was 0.650 ns at the slow corner and 0.336 ns
+at the fast corner in flat timing of run rebuild-3, with sign-off's parasitics of both levels.
 
 4. Resets
 =========
@@ -228,9 +228,9 @@ drops of the two levels add. The chip's own drop up to the pins is outside it.
 +-------+-------------------------------------------+--------+-----------+--------------------+
 | Level | Measured between                          | Limit  | Measured  | Run                |
 +=======+===========================================+========+===========+====================+
-| Top   | TopMetal2 pins and the tile pins and cells| 1.5%   | 0.10%     | rebuild-1.0        |
+| Top   | TopMetal2 pins and the tile pins and cells| 1.5%   | 0.10%     | rebuild-3          |
 +-------+-------------------------------------------+--------+-----------+--------------------+
-| Tile  | Metal5 pins and the tile's cells          | 1.5%   | 0.09%     | rebuild-1.0        |
+| Tile  | Metal5 pins and the tile's cells          | 1.5%   | 0.09%     | rebuild-3          |
 +-------+-------------------------------------------+--------+-----------+--------------------+
 
 
@@ -257,7 +257,7 @@ The scan ports are on the west edge. There are 12 chains, each running from ``sc
 +--------------------+----------------------------------------------+-----------+
 
 
-The chain files of run rebuild-1.0 give these lengths, and every chain shifted its full length
+The chain files of run rebuild-3 give these lengths, and every chain shifted its full length
 in the scan shift simulation of that run (``make scan-shift-top``). Chains 4 to 11 pass through the tiles west of their own tile as feedthroughs,
 so chains 10 and 11 cross tiles 0 to 2 before they reach tile 3.
 
@@ -341,7 +341,7 @@ The budget check reads nominal arcs, while sign-off times the layout with 5% der
 clock arrival at the reference register. For the tile's ``west_lane[5]`` at the slow corner its
 setup and hold slacks both came out 0.15 ns above those of a timing session on the layout with the
 same SDC and parasitics, so it does not stand in for sign-off's timing. The tile's views of run
-rebuild-1.0 pass every item, with the least budget slack 0.103 ns (an output minimum at the fast
+rebuild-3 pass every item, with the least budget slack 0.103 ns (an output minimum at the fast
 corner), and so do the top's views of the same run, with the least budget slack 0.158 ns (an APB
 output minimum).
 
@@ -353,13 +353,14 @@ a TopMetal2 obstruction over the notch.
 11. Sign-off status
 ===================
 
-The views in ``build/views/`` are those of run rebuild-1.0, the rebuild of both levels from a
-clean checkout. In that run both levels gave SIGNOFF PASS in a release run
+The views in ``build/views/`` are those of run rebuild-3, the rebuild of both levels from a
+clean checkout for release 1.1. In that run both levels gave SIGNOFF PASS in a release run
 (``signoff run --release``): the tile with 29 checks and the top with 31, both goals met. The
-release leaves out the kit's extra DRC rules for a design of over 10,000 cells, and the top's
-database of the rebuild has not been through them; its own DRC and LVS take the tiles and the
+release leaves out the kit's extra DRC rules for a design of over 10,000 cells. The top's whole
+run, which includes them, gave SIGNOFF PASS with 31 checks on the same database (run
+edge-stripes-4-whole, whose DEF equals rebuild-3's). The top's DRC and LVS take the tiles and the
 SRAMs as black boxes, the tile having passed its own DRC and LVS on the same GDS. Flat timing
 of both levels, the scan shift simulation, the floorplan, crossing and IR checks are the
-project's own, and all passed on the rebuild's databases. ``runs/release/rebuild-1.0.rst`` gives
+project's own, and all passed on the rebuild's databases. ``runs/release/rebuild-3.rst`` gives
 the run, its duration and its verdicts. If the top's final variant changes, ``top_results`` in
 ``signoff/mvpp.toml`` names it, and ``make views`` follows it.

@@ -82,3 +82,10 @@ rebuild-1.0,mvpp,release,0.264,0,0.100,0,0,406574,,a3c1694,release/rebuild-1.0.r
 edge-stripes-1,mvpp,route,,,,0,2,,,uncommitted,top/edge-stripes.rst
 edge-stripes-2,mvpp,grt,,,,0,not run,,,uncommitted,top/edge-stripes.rst
 top-52-drc-extra,mvpp,drc,,,,,0,,,a3c1694,top/signoff-52.rst
+edge-stripes-3,mvpp,route,0.155,0,0.102,0,0,406157,,uncommitted,top/edge-stripes.rst
+edge-stripes-4,mvpp,eco,0.263,0,0.094,0,,408013,,uncommitted,top/edge-stripes.rst
+edge-stripes-4-whole,mvpp,signoff,0.263,0,0.094,0,0,408013,,uncommitted,release/rebuild-3.rst
+rebuild-2,mvpp_tile,signoff,0.117,0,0.042,0,0,282502,,3f092f4,release/rebuild-2.rst
+rebuild-2,mvpp,signoff,0.264,0,0.100,0,0,406574,,3f092f4,release/rebuild-2.rst
+rebuild-3,mvpp_tile,release,0.117,0,0.042,0,0,282502,,44d544d,release/rebuild-3.rst
+rebuild-3,mvpp,release,0.263,0,0.094,0,0,408013,,44d544d,release/rebuild-3.rst

@@ -348,11 +348,11 @@ Not run or open
   +0.094 ns at the fast corner (from +0.102 ns) and the least link hold
   0.081 ns (from 0.091 ns, release 0.086 ns). The port skew at the slow
   corner rose to 0.202 ns against 0.5 ns.
-- DRC of the GDS, LVS, equivalence, the gate-level simulations and the other
-  own checks were not run on these databases. ``runs/runs.csv`` has no row
-  for runs edge-stripes-3 and -4.
-- The runs began at detailed routing from rebuild-1.0's databases. A whole
-  run from a clean checkout has not been made with either change.
+- The whole sign-off run of the trim database of edge-stripes-4 gave
+  SIGNOFF PASS with 31 checks, DRC with the kit's extra rules included
+  (run edge-stripes-4-whole). A clean checkout of the change rebuilt the
+  same database byte for byte and passed the release bars (run rebuild-3,
+  release 1.1, ``runs/release/rebuild-3.rst``).
 - A first sign-off run of edge-stripes-3 had no tile sign-off report in its
   build folder and counted no power for the tiles (65.79 mW). The runs
   above had the tile's report of rebuild-1.0 beside them.
