@@ -89,3 +89,4 @@ rebuild-2,mvpp_tile,signoff,0.117,0,0.042,0,0,282502,,3f092f4,release/rebuild-2.
 rebuild-2,mvpp,signoff,0.264,0,0.100,0,0,406574,,3f092f4,release/rebuild-2.rst
 rebuild-3,mvpp_tile,release,0.117,0,0.042,0,0,282502,,44d544d,release/rebuild-3.rst
 rebuild-3,mvpp,release,0.263,0,0.094,0,0,408013,,44d544d,release/rebuild-3.rst
+rebuild-2,mvpp,release,0.264,0,0.100,0,0,406574,,3f092f4,release/rebuild-2.rst

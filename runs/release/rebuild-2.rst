@@ -57,8 +57,11 @@ passed on the database of release 1.0.
 3 Release
 ---------
 
-``make release`` ran after the command in the same checkout. As committed
-at 3f092f4 it ran both levels side by side, which made the top's release
-read an emptied tile report (see run rebuild-3), so the release step of
-this checkout was given the Makefile of commit 58c2e3a, which runs the tile
-first. Its result is given in the table of ``runs/runs.csv``.
+``make release`` ran after the command in the same checkout, from 11:59 to
+12:14 UTC (15.5 minutes). As committed at 3f092f4 it ran both levels side
+by side, which makes the top's release read an emptied tile report (see run
+rebuild-3), so this checkout was given the Makefile of commit 58c2e3a,
+which runs the tile first. Both levels passed::
+
+  SIGNOFF PASS mvpp_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+  SIGNOFF PASS mvpp: 31 passed; not applicable: frozen, rebuilt, faults

@@ -19,7 +19,8 @@ recorded in [runs/release/rebuild-3.rst](runs/release/rebuild-3.rst)). It differ
 1.0 in the top's route only: the SRAM grid stripes at the SRAMs' edges are removed ahead of
 detailed routing, which cut the top's base route from 83 minutes to 8, and the first ECO round
 counts clock-leaf delay buffers from each leaf's earliest register, which lowered the flat skew
-from 0.676 ns to 0.650 ns. The release commit carries the tag `v1.1`.
+from 0.676 ns to 0.650 ns. The release commit carries the tag `v1.1`; every file that makes the design is the same there as
+at 44d544d.
 
 - **Tile:** `mvpp_tile` gives SIGNOFF PASS in its release run (29 checks) and in its whole
   recorded run (28 checks), with the die-area goal met. Its database is that of release 1.0.
@@ -35,7 +36,8 @@ from 0.676 ns to 0.650 ns. The release commit carries the tag `v1.1`.
   --record"` from a clean checkout of release 1.0's design (commit 3f092f4) to its end with
   every step passing, in 4 hours 50 minutes, whole runs included
   ([runs/release/rebuild-2.rst](runs/release/rebuild-2.rst)). Its databases equal release 1.0's
-  byte for byte. At release 1.1 the same steps were run one by one (see the open items).
+  byte for byte, and its release runs passed at both levels. At release 1.1 the same steps were
+  run one by one (see the open items).
 
 Release 1.0 (run rebuild-1.0, tag `v1.0`) is recorded in
 [runs/release/rebuild-1.0.rst](runs/release/rebuild-1.0.rst).
