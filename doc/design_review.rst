@@ -8,7 +8,9 @@ recomputed from the kit's views. That review gave findings 1 to 10, and each was
 specification, whose first issue (commit e5a984e) preceded the RTL of the units (commit 34a596e
 onward). Findings 11 to 15 do not come from that review, and no record of a second review exists.
 They stand in the table from its first issue, with fixes that the same issue of the specification
-and the interface already state, and section 2 gives the evidence for each. A later change of the
+and the interface already state, and section 2 gives the evidence for each. Finding 16 is an
+erratum of release 1.1, fixed by ECO 1 in release 1.2, and section 3 gives its evidence. ECO 1
+adds two gates to the tile and changes no unit, link or budget of the plan. A later change of the
 architecture is reviewed as the plan was.
 
 1. Findings
@@ -119,6 +121,19 @@ The findings are listed below.
 |     |                                              |          | waiting access then completes            |                              |             |
 |     |                                              |          | (mvpp_regs, commit 34a596e).             |                              |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
+| 16  | A tile in reset wrote an exchange vector     | Moderate | ECO 1, release 1.2. mvpp_tile_window     | Tile testbench run           | passed on   |
+|     | into its edge buffer, against the rule that  |          | gates both exchange valid bits with the  | reset_exchange (all 12       | release     |
+|     | no port accepts a transfer while the logic   |          | tile's reset, through two sg13g2_and2_1  | entries that the exchange    | 1.2's RTL   |
+|     | behind it is in reset. On release 1.1's RTL, |          | cells placed in filler sites of release  | inputs write, in reset, at   |             |
+|     | run reset_exchange stops with "ERROR at edge |          | 1.1's routed tile.                       | the release and one edge     |             |
+|     | 44 (373000): west buffer row 0 is not        |          |                                          | after it, in both modes)     |             |
+|     | missing: west return lane 0: valid 1 row 1   |          |                                          |                              |             |
+|     | index 2 dx -213 dy 122, expected valid 1 row |          |                                          |                              |             |
+|     | 1 index 1 dx -213 dy 123". The case does not |          |                                          |                              |             |
+|     | occur in operation, since a core reset       |          |                                          |                              |             |
+|     | reaches every tile and clears the exchange   |          |                                          |                              |             |
+|     | registers.                                   |          |                                          |                              |             |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
 
 The testbench results come from commit c6979dd, where all eight runs pass on the RTL with
 ``FIGURE field_cycles 218241``, the latency assertion holds in every sweep with at most 12 cycles
@@ -187,3 +202,30 @@ pclk cycle after the reset is released, and a write needs it. Run apb_reset rele
 a falling edge of pclk and starts a write of SWEEPS in the same cycle. The write waits for
 ``apb_pready`` and lands after the reset: SWEEPS reads back 2, LAMBDA and THRESHOLD read their reset
 values, and the next field runs with that set.
+
+3. Finding 16
+=============
+
+In release 1.1 the write enables of the edge buffers did not include the tile's reset, and the
+interface listed the exchange in reset as a tile input taken in reset. ECO 1 gives
+``mvpp_tile_window`` the tile's reset, which is asserted at once with ``west_reset_n``, released
+through the tile's reset register and equal to ``west_reset_n`` in scan mode, and gates
+``west_exchange_valid`` and ``east_exchange_valid`` with it. On release 1.1's routed tile the ECO
+places two sg13g2_and2_1 cells (``eco1_west_exchange_valid`` and ``eco1_east_exchange_valid``) in
+sites that filler cells held, and moves or resizes no existing cell. The top's own database is
+unchanged. The outcome is specified in MVPP interface, section 7.3, and the erratum in MVPP
+specification, section 8.
+
+Run reset_exchange first marks the 12 entries that the exchange inputs write (west rows 0 to 3, and
+east rows 0 to 3 of both banks) as missing through lane vectors. It then holds the tile in reset,
+offers exchange vectors to every one of them from both inputs at once, and offers one more pair at
+the edge that sets the reset register. Blocks whose winners follow a single entry then show that
+each entry is still missing. A second reset checks that an exchange one edge after the release is
+written, and a third repeats the test in scan mode, where the exchanges at the release edge are
+written. ECO 1's testbench patch adds the run and its script,
+``tests/cases/tile/reset_exchange.hex``.
+
+On release 1.1's RTL (commit 44d544d) the run fails at the first entry that it checks. West buffer
+row 0 holds the vector sent in reset, and the block that follows it returns candidate 2 instead of
+candidate 1. ``make eco1-case-selftest`` repeats that run and requires it to fail on an edge buffer
+entry. On the RTL of release 1.2, which is release 1.1's with ECO 1's RTL patch, the run passes.

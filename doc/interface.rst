@@ -495,11 +495,17 @@ Inside a tile, requests meet on the edge buffers and the window, as below.
 |                                  | rule (MVPP specification, section 3.4) keeps every use on the      |
 |                                  | intended value.                                                    |
 +----------------------------------+--------------------------------------------------------------------+
-| An exchange vector while the     | It is written into the edge buffer, because the buffers' write     |
-| tile is in reset                 | enables do not include the tile's reset. This is the one tile      |
-|                                  | input taken in reset. It does not occur in operation: a core reset |
+| An exchange vector while the     | It is not written, because ``mvpp_tile_window`` gates the valid    |
+| tile is in reset                 | bits of both exchange inputs with the tile's reset (section 8). In |
+|                                  | functional mode an exchange at the first edge after                |
+|                                  | ``west_reset_n`` rises, the edge that sets the reset register, is  |
+|                                  | not written, since the register is still 0 at that edge. In scan   |
+|                                  | mode the reset is ``west_reset_n`` itself, and an exchange at that |
+|                                  | edge is written. An exchange one edge later is written in both     |
+|                                  | modes. The case does not occur in operation, because a core reset  |
 |                                  | reaches every tile and clears the exchange registers, and a tile   |
 |                                  | sends its first exchange after both neighbours have left reset.    |
+|                                  | Release 1.1 differs (section 7.5).                                 |
 +----------------------------------+--------------------------------------------------------------------+
 
 
@@ -535,6 +541,23 @@ The cases where a reset meets an access or a transfer are given below.
 | ``rst_n`` and ``presetn``        | Free. ``cand_tready`` rises only after a capture has reached the   |
 | released in either order         | core.                                                              |
 +----------------------------------+--------------------------------------------------------------------+
+
+
+7.5 Erratum of release 1.1
+--------------------------
+
+In release 1.1 the write enables of the edge buffers did not include the tile's reset. An exchange
+vector offered on ``west_exchange_in`` or ``east_exchange_in`` while the tile was in reset was
+written into the entry it addressed, against the rule of section 6. Release 1.2 (ECO 1) gates both
+exchange valid bits with the tile's reset, with the outcome given in section 7.3, and leaves the
+rest of the tile's behaviour unchanged.
+
+The change is covered by run reset_exchange of the tile testbench, which offers exchange vectors to
+all 12 entries that the exchange inputs write while the tile is held in reset, in functional and in
+scan mode, and checks them through block results after the release. ECO 1's testbench patch
+(``eco/eco1/tb.patch``) adds the run and its script ``tests/cases/tile/reset_exchange.hex``. On
+release 1.1's RTL the run fails at west buffer row 0, and ``make eco1-case-selftest`` repeats that
+failing run.
 
 
 8. Tile ports
@@ -624,7 +647,9 @@ register at 0, or ``west_reset_n`` at 0 in scan mode.
 |                                    |                            | first edge after its release       |
 +------------------------------------+----------------------------+------------------------------------+
 | Configuration register             | ``west_config`` to         | None. It loads at every edge, also |
-| ``config_q``                       | ``east_config``            | in reset.                          |
+| ``config_q``                       | ``east_config``            | in reset, because it carries the   |
+|                                    |                            | configuration as a level and not   |
+|                                    |                            | as a transfer.                     |
 +------------------------------------+----------------------------+------------------------------------+
 | Lane valid bits ``word_valid_q``   | ``west_lane``, and lanes 0 | 0                                  |
 | and ``vector_valid_q``, four lanes | to 2 of ``east_lane``      |                                    |

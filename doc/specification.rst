@@ -381,7 +381,8 @@ stage, one cycle after the distance stage, when word 1 has arrived.
 The feeders keep the window valid by one timing rule. A vector for column X (window slot X mod 4)
 may be sent only after the last word of column X - 3, and must be sent before the first word of
 column X - 1. With ``EVALUATORS`` = 1 it must follow the last word of column X - 3 by at least two
-lane cycles. The lane writes the buffers only before sweep 1 of a band.
+lane cycles. The lane writes the buffers only before sweep 1 of a band, and the exchange inputs
+write them only while the tile is out of reset (section 4.6).
 
 For every scored block the tile issues the new vector on its return lane for one cycle. A block of
 column 0 is also sent on ``west_exchange_out``, and one of column 59 on ``east_exchange_out``.
@@ -684,6 +685,13 @@ The loader holds ``cand_tready`` low until tile 3 has left reset, five cycles af
 until the core holds a valid configuration. With the synchronizer's two stages and the loader's two
 registers, ``cand_tready`` is 0 for at least nine rising edges of ``clk`` after ``rst_n`` rises.
 
+No port accepts a transfer while the logic behind it is in reset. The tile's exchange inputs follow
+the rule as well. The reset of a tile is asserted at once with ``west_reset_n`` and released through
+the tile's reset register, and in scan mode it is ``west_reset_n`` itself. ``mvpp_tile_window``
+gates the valid bits of ``west_exchange_in`` and ``east_exchange_in`` with that reset, so no edge
+buffer entry is written while it is asserted. The outcome at the edges around the release is given
+in MVPP interface, section 7.3.
+
 A core reset alone abandons everything in the core (banks, sequencer, streamer and tiles) and keeps
 the APB registers. An APB reset alone restores the registers to their reset values, and the core
 keeps its configuration until the next transfer. What each reset does at the ports is specified in
@@ -947,3 +955,26 @@ port budgets are given in MVPP integration notes, section 5.
 +----------------------------+------------------------------------------------------+---------+
 | Static IR drop             | 1.5% in the tile and 1.5% in the top, limit 3%       | 5.5     |
 +----------------------------+------------------------------------------------------+---------+
+
+
+8. Errata
+=========
+
+The errata of earlier releases are listed below with the release that fixes each.
+
++-----+---------+----------------------------------------------------+----------------------------+
+| No. | Release | Erratum                                            | Fixed in                   |
++=====+=========+====================================================+============================+
+| 1   | 1.1     | A tile in reset wrote an exchange vector from      | Release 1.2, by ECO 1      |
+|     |         | ``west_exchange_in`` or ``east_exchange_in`` into  | (MVPP design review,       |
+|     |         | its west or east buffer, because the buffers'      | finding 16)                |
+|     |         | write enables did not include the tile's reset.    |                            |
+|     |         | This broke the rule of section 4.6, but did not    |                            |
+|     |         | occur in operation, since a core reset reaches     |                            |
+|     |         | every tile and clears the exchange registers.      |                            |
++-----+---------+----------------------------------------------------+----------------------------+
+
+
+ECO 1 is made on release 1.1's routed databases. It adds two sg13g2_and2_1 cells to the tile, in
+sites that filler cells held, and moves or resizes no existing cell. The top's own database is
+unchanged.

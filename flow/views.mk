@@ -6,13 +6,21 @@
 VIEWS_OUT          ?= $(BUILD)/views
 VIEWS_WORK         ?= $(BUILD)/views-work
 VIEWS_THREADS      ?= 4
-VIEWS_TILE_RESULTS ?= build/tile-flow/results/ihp-sg13g2/mvpp_tile/base
+
+# The views are release 1.2's, of the ECO databases. views-1.1 writes
+# release 1.1's to a folder of their own.
+VIEWS_TILE_CONFIG  ?= $(ECO1_TILE_CONFIG)
+VIEWS_TOP_CONFIG   ?= $(ECO1_TOP_CONFIG)
+VIEWS_TILE_RESULTS ?= $(ECO1_TILE_RESULTS)
 
 # The top's final database is the variant that its sign-off configuration
 # names as top_results.
-VIEWS_TOP_RESULTS  ?= $(shell sed -n 's/^top_results *= *"\(.*\)"/\1/p' $(TOP_CONFIG))
+VIEWS_TOP_RESULTS  ?= $(shell sed -n 's/^top_results *= *"\(.*\)"/\1/p' $(VIEWS_TOP_CONFIG))
 
-.PHONY: views views-tile views-top views-check views-check-selftest
+VIEWS_1.1_ARGS = VIEWS_OUT=$(BUILD)/views-1.1 VIEWS_WORK=$(BUILD)/views-work-1.1 \
+                 VIEWS_TILE_CONFIG=$(TILE_CONFIG) VIEWS_TOP_CONFIG=$(TOP_CONFIG) VIEWS_TILE_RESULTS=$(TILE_RESULTS)
+
+.PHONY: views views-tile views-top views-check views-check-selftest views-1.1 views-check-1.1
 
 # ----------------------------------------------------------------------------
 # Corners and libraries
@@ -46,7 +54,7 @@ VIEWS_DESIGN_tile = mvpp_tile
 VIEWS_FINAL_tile  = $(VIEWS_TILE_RESULTS)/6_final.odb
 VIEWS_GDS_tile   ?= $(VIEWS_TILE_RESULTS)/6_final.gds
 VIEWS_PINS_tile  ?= $(VIEWS_TILE_RESULTS)/mvpp_tile.pins
-VIEWS_RUN_tile    = $(SIGNOFF) run $(TILE_CONFIG) --only parasitics -j $(VIEWS_THREADS)
+VIEWS_RUN_tile    = $(SIGNOFF) run $(VIEWS_TILE_CONFIG) --only parasitics -j $(VIEWS_THREADS)
 VIEWS_MODEL_tile  = constraints/tile/mvpp_tile_flow.sdc
 VIEWS_func_tile   = constraints/tile/mvpp_tile_func.sdc
 VIEWS_shift_tile  = constraints/tile/mvpp_tile_shift.sdc
@@ -56,7 +64,7 @@ VIEWS_DESIGN_top  = mvpp
 VIEWS_FINAL_top   = $(VIEWS_TOP_RESULTS)/6_final.odb
 VIEWS_GDS_top    ?= $(VIEWS_TOP_RESULTS)/6_final.gds
 VIEWS_PINS_top   ?=
-VIEWS_RUN_top     = $(SIGNOFF) run $(TOP_CONFIG) --only parasitics -j $(VIEWS_THREADS) \
+VIEWS_RUN_top     = $(SIGNOFF) run $(VIEWS_TOP_CONFIG) --only parasitics -j $(VIEWS_THREADS) \
                     -D top_results=$(VIEWS_TOP_RESULTS)
 VIEWS_MODEL_top   = flow/top/mvpp_flow.sdc
 VIEWS_func_top    = constraints/top/mvpp_func.sdc
@@ -136,6 +144,12 @@ views:
 	$(MAKE) views-tile
 	$(MAKE) views-top
 
+views-1.1:
+	$(MAKE) views $(VIEWS_1.1_ARGS)
+
+views-check-1.1:
+	$(MAKE) views-check views-check-selftest $(VIEWS_1.1_ARGS)
+
 # ----------------------------------------------------------------------------
 # Check of the views against each other
 # ----------------------------------------------------------------------------
@@ -146,12 +160,12 @@ VIEWS_CHECK       = $(PYTHON) scripts/check_views.py --work $(VIEWS_WORK)/check
 # Its scan ports are left out: the model holds scan mode at 0, and the
 # chains only pass through.
 VIEWS_CHECK_tile  = $(VIEWS_CHECK) --design mvpp_tile --targets flow/tile/targets.tcl \
-                    --libraries $(VIEWS_LIBS_slow_tile) --budgets $(TILE_CONFIG) --allow $(TILE_CONFIG) \
+                    --libraries $(VIEWS_LIBS_slow_tile) --budgets $(VIEWS_TILE_CONFIG) --allow $(VIEWS_TILE_CONFIG) \
                     --skip 'west_scan_*' 'east_scan_*'
 
 # The top's stream and APB ports are held to the specification's budgets.
 VIEWS_CHECK_top   = $(VIEWS_CHECK) --design mvpp --targets flow/top/targets.tcl \
-                    --libraries $(VIEWS_LIBS_slow_top) --budgets signoff/mvpp.limits.toml --allow $(TOP_CONFIG)
+                    --libraries $(VIEWS_LIBS_slow_top) --budgets signoff/mvpp.limits.toml --allow $(VIEWS_TOP_CONFIG)
 
 views-check-%:
 	$(VIEWS_CHECK_$*) --views $(VIEWS_OUT)
