@@ -34,12 +34,26 @@ ECO1_TILE_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                     DESIGN_CONFIG=$(abspath $(ECO1_TREE))/flow/tile/config.mk \
                     WORK_HOME=$(abspath $(ECO1_TILE_WORK)) NUM_CORES=$(TILE_CORES)
 
-.PHONY: eco1-tile-synth
+.PHONY: eco1-tile-synth eco1-tile-netlist
 
-# The patched RTL, synthesized by release 1.1's script
+# The patched RTL, synthesized by release 1.1's script. Yosys names source
+# files as it was given them, so it runs from the tree, as release 1.1's
+# synthesis ran from the project.
 eco1-tile-synth:
 	rm -rf $(ECO1_TILE_WORK)
-	$(ECO1_TILE_ORFS) synth
+	cd $(ECO1_TREE) && $(ECO1_TILE_ORFS) synth
+
+# ABC maps the whole flattened tile afresh from the patched RTL, so the
+# resynthesized netlist shares little structure with release 1.1's, and
+# sign-off's equivalence left the weighted sums undecided against it. The
+# ECO's netlist is therefore release 1.1's synthesized netlist with the
+# same two gates that the layout ECO adds.
+eco1-tile-netlist:
+	@test -s $(TILE_RESULTS)/1_2_yosys.v || { echo "eco1-tile-netlist: no release 1.1 netlist in $(TILE_RESULTS)"; exit 1; }
+	rm -f $(ECO1_TILE_RESULTS)/eco1_synth.v
+	ECO_SYNTH_IN=$(abspath $(TILE_RESULTS))/1_2_yosys.v ECO_SYNTH_OUT=$(abspath $(ECO1_TILE_RESULTS))/eco1_synth.v \
+	  $(ECO1_TILE_ORFS) run RUN_SCRIPT=$(abspath flow/eco1/synth_patch.tcl) RUN_LOG_NAME_STEM=eco1_synth
+	test -s $(ECO1_TILE_RESULTS)/eco1_synth.v
 
 .PHONY: eco1-tile
 
@@ -98,6 +112,7 @@ ECO1_TOP_CONFIG  = signoff/mvpp_eco1.toml
 eco1-tile-build:
 	$(MAKE) eco1-tree
 	$(MAKE) eco1-tile-synth
+	$(MAKE) eco1-tile-netlist
 	$(MAKE) eco1-tile
 	$(MAKE) eco1-tile-abstract
 

@@ -31,3 +31,19 @@ mvpp_tile,setup_slack_ns,0.116759
 mvpp_tile,synth_cells,14438
 mvpp_tile,timed_endpoints,7859
 mvpp_tile,wire_length_um,1.13529e+06
+mvpp_tile_eco1,bench_field_cycles,218241
+mvpp_tile_eco1,bench_field_end_ns,3.60059e+06
+mvpp_tile_eco1,bench_field_start_ns,1.75122e+06
+mvpp_tile_eco1,cell_area_um2,282520
+mvpp_tile_eco1,core_area_um2,544102
+mvpp_tile_eco1,die_area_um2,556977
+mvpp_tile_eco1,excepted_endpoints,12
+mvpp_tile_eco1,exceptions,6
+mvpp_tile_eco1,hold_slack_ns,0.041887
+mvpp_tile_eco1,max_delays_ns,0.6
+mvpp_tile_eco1,period_ns,8.474
+mvpp_tile_eco1,power_mw,17.7466
+mvpp_tile_eco1,setup_slack_ns,0.11765
+mvpp_tile_eco1,synth_cells,14440
+mvpp_tile_eco1,timed_endpoints,7859
+mvpp_tile_eco1,wire_length_um,1.13546e+06

@@ -3,7 +3,7 @@ include = "signoff/mvpp_tile.limits.toml"
 design = "designs/mvpp_tile_eco1.json"
 
 [files]
-synth = "build/eco1/tile-flow/results/ihp-sg13g2/mvpp_tile/base/1_2_yosys.v"
+synth = "build/eco1/tile-flow/results/ihp-sg13g2/mvpp_tile/base/eco1_synth.v"
 odb = "build/eco1/tile-flow/results/ihp-sg13g2/mvpp_tile/base/6_final.odb"
 gds = "build/eco1/tile-flow/results/ihp-sg13g2/mvpp_tile/base/6_final.gds"
 
