@@ -124,19 +124,20 @@ plus that mean arrival. ``clk`` enters on the notch face at its south end, next 
 
 The insertion delays are stated in each timing model: ``min_clock_tree_path`` and
 ``max_clock_tree_path`` give the earliest and latest register, and the comment gives the mean.
-The tile's views of run rebuild-3 give the figures below, for the rising edge. They equal
-those of runs rebuild-1.0 and tile-52-final, whose database the rebuilds repeated.
+The tile's views of release 1.2 (run eco1-tile) give the figures below, for the rising edge.
+The clock nets that ECO 1 routed again moved them by up to 2 ps from release 1.1's (run
+rebuild-3: 1.230, 1.663 and 1.422 ns slow, 0.519, 0.695 and 0.602 ns fast).
 
 +--------------------------+-----------+-----------+-----------+
 | Tile, ``west_clock[0]``  | Earliest  | Latest    | Mean      |
 +==========================+===========+===========+===========+
-| Slow corner              | 1.230 ns  | 1.663 ns  | 1.422 ns  |
+| Slow corner              | 1.232 ns  | 1.664 ns  | 1.424 ns  |
 +--------------------------+-----------+-----------+-----------+
-| Fast corner              | 0.519 ns  | 0.695 ns  | 0.602 ns  |
+| Fast corner              | 0.521 ns  | 0.696 ns  | 0.603 ns  |
 +--------------------------+-----------+-----------+-----------+
 
 
-The top's views of run rebuild-3 (its ``trim`` variant) give
+The top's views of run rebuild-3 (its ``trim`` variant, which release 1.2 keeps) give
 the figures below, for the registers clocked on the rising edge of each pin. The mean counts the
 top's own registers, as sign-off does, and the earliest and latest arrivals are the model's.
 
@@ -154,7 +155,8 @@ top's own registers, as sign-off does, and the earliest and latest arrivals are 
 
 
 The skew across all core registers, tiles included, was 0.650 ns at the slow corner and 0.336 ns
-at the fast corner in flat timing of run rebuild-3, with sign-off's parasitics of both levels.
+at the fast corner in flat timing of release 1.2 (run eco1-top), with sign-off's parasitics of
+both levels, as in release 1.1.
 
 4. Resets
 =========
@@ -228,9 +230,9 @@ drops of the two levels add. The chip's own drop up to the pins is outside it.
 +-------+-------------------------------------------+--------+-----------+--------------------+
 | Level | Measured between                          | Limit  | Measured  | Run                |
 +=======+===========================================+========+===========+====================+
-| Top   | TopMetal2 pins and the tile pins and cells| 1.5%   | 0.10%     | rebuild-3          |
+| Top   | TopMetal2 pins and the tile pins and cells| 1.5%   | 0.10%     | eco1-top           |
 +-------+-------------------------------------------+--------+-----------+--------------------+
-| Tile  | Metal5 pins and the tile's cells          | 1.5%   | 0.09%     | rebuild-3          |
+| Tile  | Metal5 pins and the tile's cells          | 1.5%   | 0.09%     | eco1-tile          |
 +-------+-------------------------------------------+--------+-----------+--------------------+
 
 
@@ -257,8 +259,9 @@ The scan ports are on the west edge. There are 12 chains, each running from ``sc
 +--------------------+----------------------------------------------+-----------+
 
 
-The chain files of run rebuild-3 give these lengths, and every chain shifted its full length
-in the scan shift simulation of that run (``make scan-shift-top``). Chains 4 to 11 pass through the tiles west of their own tile as feedthroughs,
+The chain files of run rebuild-3 give these lengths, which ECO 1 keeps, and every chain shifted
+its full length in the scan shift simulation of release 1.1 and of release 1.2 (``make
+scan-shift-top``). Chains 4 to 11 pass through the tiles west of their own tile as feedthroughs,
 so chains 10 and 11 cross tiles 0 to 2 before they reach tile 3.
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz, in phase. With
@@ -340,10 +343,10 @@ through. Ports that the sign-off configuration lists as constant or unread may h
 The budget check reads nominal arcs, while sign-off times the layout with 5% derates and from the
 clock arrival at the reference register. For the tile's ``west_lane[5]`` at the slow corner its
 setup and hold slacks both came out 0.15 ns above those of a timing session on the layout with the
-same SDC and parasitics, so it does not stand in for sign-off's timing. The tile's views of run
-rebuild-3 pass every item, with the least budget slack 0.103 ns (an output minimum at the fast
-corner), and so do the top's views of the same run, with the least budget slack 0.158 ns (an APB
-output minimum).
+same SDC and parasitics, so it does not stand in for sign-off's timing. The tile's views of
+release 1.2 pass every item, with the least budget slack 0.108 ns (an output minimum at the fast
+corner; 0.103 ns in release 1.1), and so do the top's views, with the least budget slack
+0.158 ns (an APB output minimum).
 
 ``make views-check-selftest`` first checks the views as built, which must pass, and then copies of
 them with one fault each, on which the check must fail with the expected line: a LEF pin renamed,
@@ -353,14 +356,12 @@ a TopMetal2 obstruction over the notch.
 11. Sign-off status
 ===================
 
-The views in ``build/views/`` are those of run rebuild-3, the rebuild of both levels from a
-clean checkout for release 1.1. In that run both levels gave SIGNOFF PASS in a release run
-(``signoff run --release``): the tile with 29 checks and the top with 31, both goals met. The
-release leaves out the kit's extra DRC rules for a design of over 10,000 cells. The top's whole
-run, which includes them, gave SIGNOFF PASS with 31 checks on the same database (run
-edge-stripes-4-whole, whose DEF equals rebuild-3's). The top's DRC and LVS take the tiles and the
-SRAMs as black boxes, the tile having passed its own DRC and LVS on the same GDS. Flat timing
-of both levels, the scan shift simulation, the floorplan, crossing and IR checks are the
-project's own, and all passed on the rebuild's databases. ``runs/release/rebuild-3.rst`` gives
-the run, its duration and its verdicts. If the top's final variant changes, ``top_results`` in
-``signoff/mvpp.toml`` names it, and ``make views`` follows it.
+The views in ``build/views/`` are those of release 1.2, ECO 1 on release 1.1's databases (runs
+eco1-tile and eco1-top, ``runs/eco1/eco1.rst``). The tile's views are written from the ECO
+tile. The top's database is release 1.1's, so its views equal release 1.1's, and its GDS holds
+the ECO tile. Both levels gave SIGNOFF PASS in a whole run (the tile with 29 checks, the top
+with 31, the kit's extra DRC rules included) and in a release run (``signoff run --release``),
+both goals met. The top's DRC and LVS take the tiles and the SRAMs as black boxes, the tile
+having passed its own DRC and LVS on the same GDS. Flat timing of both levels, the scan shift
+simulation, the floorplan, crossing and IR checks are the project's own, and all passed on the
+ECO databases. ``make views-1.1`` writes release 1.1's views to ``build/views-1.1``.

@@ -90,3 +90,8 @@ rebuild-2,mvpp,signoff,0.264,0,0.100,0,0,406574,,3f092f4,release/rebuild-2.rst
 rebuild-3,mvpp_tile,release,0.117,0,0.042,0,0,282502,,44d544d,release/rebuild-3.rst
 rebuild-3,mvpp,release,0.263,0,0.094,0,0,408013,,44d544d,release/rebuild-3.rst
 rebuild-2,mvpp,release,0.264,0,0.100,0,0,406574,,3f092f4,release/rebuild-2.rst
+eco1-hold-all,mvpp_tile,eco-route,,,,0,7,,,uncommitted,eco1/eco1.rst
+eco1-hold-near-pins,mvpp_tile,eco-route,,,,0,19,,,uncommitted,eco1/eco1.rst
+eco1-hold-near-gates,mvpp_tile,eco-route,,,,0,2,,,uncommitted,eco1/eco1.rst
+eco1-tile,mvpp_tile,signoff,0.118,0,0.042,0,0,282520,19614,ebc8839,eco1/eco1.rst
+eco1-top,mvpp,signoff,0.263,0,0.095,0,0,408013,,4376754,eco1/eco1.rst

@@ -15,6 +15,22 @@ mvpp,setup_slack_ns,0.263094
 mvpp,synth_cells,14862
 mvpp,timed_endpoints,21018
 mvpp,wire_length_um,2.44391e+06
+mvpp_eco1,bench_field_cycles,218241
+mvpp_eco1,bench_field_end_ns,3.60059e+06
+mvpp_eco1,bench_field_start_ns,1.75122e+06
+mvpp_eco1,cell_area_um2,408013
+mvpp_eco1,core_area_um2,8.3239e+06
+mvpp_eco1,die_area_um2,8.38497e+06
+mvpp_eco1,excepted_endpoints,89
+mvpp_eco1,exceptions,19
+mvpp_eco1,hold_slack_ns,0.095415
+mvpp_eco1,max_delays_ns,28.474
+mvpp_eco1,period_ns,8.474
+mvpp_eco1,power_mw,137.238
+mvpp_eco1,setup_slack_ns,0.263094
+mvpp_eco1,synth_cells,14862
+mvpp_eco1,timed_endpoints,21018
+mvpp_eco1,wire_length_um,2.44391e+06
 mvpp_tile,bench_field_cycles,218241
 mvpp_tile,bench_field_end_ns,3.60059e+06
 mvpp_tile,bench_field_start_ns,1.75122e+06

@@ -35,11 +35,14 @@ sdc = ["constraints/tile/mvpp_tile_shift.sdc"]
 # Port budgets, from the mean clock arrival of each tile
 # ----------------------------------------------------------------------------
 # Tile-to-tile links: output -max + input -max >= 8.224 + 0.02 (channel)
-# + 0.2 (tile roots) = 8.444 ns; the sender, which may cross the whole
-# 615 um tile, gets 4.92 ns and the receiver 3.02 ns. Every link output keeps
-# 0.75 ns of minimum delay at the fast corner; the receiver counts on 0.55 ns
-# of it, 0.2 ns going to the skew between tile roots. The same budgets hold
-# in shift mode.
+# + 0.2 (tile roots) = 8.444 ns. The sender, whose register may lie across
+# the tile from its port, gets 4.92 ns and the receiver 3.02 ns. The split
+# was set for a tile planned 615 um wide. The tile as built is 695.04 um
+# wide, and with these budgets its setup slack is +0.118 ns at the slow
+# corner (run eco1-tile), so the split still holds. Every link output keeps
+# 0.75 ns of minimum delay at the fast corner. The receiver counts on
+# 0.55 ns of it, 0.2 ns going to the skew between tile roots. The same
+# budgets hold in shift mode.
 
 [[timing.port]]
 name = "west_lane*"
