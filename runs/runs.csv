@@ -95,3 +95,4 @@ eco1-hold-near-pins,mvpp_tile,eco-route,,,,0,19,,,uncommitted,eco1/eco1.rst
 eco1-hold-near-gates,mvpp_tile,eco-route,,,,0,2,,,uncommitted,eco1/eco1.rst
 eco1-tile,mvpp_tile,signoff,0.118,0,0.042,0,0,282520,19614,ebc8839,eco1/eco1.rst
 eco1-top,mvpp,signoff,0.263,0,0.095,0,0,408013,,4376754,eco1/eco1.rst
+rebuild-4,mvpp,signoff,0.263,0,0.095,0,0,408013,,4376754,release/rebuild-4.rst

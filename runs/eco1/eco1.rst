@@ -228,7 +228,7 @@ Top whole run, extra DRC rules included    164
 A rebuild of the tile takes 36 minutes to its views, and of the top 63
 minutes from synthesis through its three ECO rounds (run rebuild-3). The
 top's whole run took 164 minutes beside the rebuild of run rebuild-4,
-most of it in the kit's extra DRC rules.
+most of it in the kit's extra DRC rules. Run rebuild-4 ran the whole ECO, release 1.1 rebuild included, as one make signoff in 4 hours 25 minutes (runs/release/rebuild-4.rst).
 
 8 Not checked
 -------------

@@ -40,11 +40,12 @@ ECO tile's views and GDS. The ECO and its figures are recorded in
   crossings, scan shift through all 12 chains with the chains of release 1.1, flat timing of both
   levels (skew 0.650 ns slow, 0.336 ns fast; 22 of 22 link groups), the IR drop of both levels
   together (0.184%), the four-state reset check, and the hand-off views held to each other.
-- **`make signoff` in one piece:** run rebuild-4 started `make signoff SIGNOFF_ARGS="-j 12
-  --record"` in a clean clone of commit 4376754. Its release 1.1 databases equal rebuild-3's (tile
-  and top DEF byte for byte), its ECO tile equals eco1-tile's (DEF and netlist byte for byte, GDS
-  equal by strmcmp), and its tile run, views and layout own checks passed; its top whole run had
-  not ended when this README was written (see the open items).
+- **`make signoff` in one piece:** run rebuild-4 ran `make signoff SIGNOFF_ARGS="-j 12 --record"`
+  in a clean clone of commit 4376754 to its end with exit 0 in 4 hours 25 minutes, every step
+  passing ([runs/release/rebuild-4.rst](runs/release/rebuild-4.rst)). Its release 1.1 databases
+  equal rebuild-3's byte for byte, its ECO tile equals eco1-tile's, both levels gave SIGNOFF PASS
+  (29 and 31 checks, extra DRC rules included), and its recorded figures equal eco1-tile's and
+  eco1-top's.
 
 The releases are named by their commits. Release 1.2 is the commit that carries this README.
 Its design files equal those of commit 4376754 apart from comments in the ECO configurations. Release 1.1 was built from the design files of commit 44d544d (run rebuild-3,
@@ -114,7 +115,7 @@ which is the project's sign-off.
 | `make eco1-tile-build`, `make eco1-top-gds` | ECO 1: the patched tree, its synthesis, the netlist patch, the layout ECO on release 1.1's routed tile and its timing views; the top's GDS merged again with the ECO tile |
 | `make views`, `make views-check` | Hand-off views of release 1.2's levels in `build/views`, and the check that holds them to each other (with `views-check-selftest`); `make views-1.1 views-check-1.1` gives release 1.1's in `build/views-1.1` |
 | `make scan-shift-top`, `make flat-timing`, `make top-crossings`, `make top-check-floorplan`, `make tile-check-floorplan`, `make ir-sum` | The project's own checks, each with a self-test target (`-selftest`, and `tile-util-selftest`, `top-util-selftest` for the utilization band) that shows it failing on a bad input |
-| `make signoff` | Rebuilds release 1.1's databases from a clean checkout, applies ECO 1, and runs the whole `signoff` on both ECO configurations (`SIGNOFF_ARGS="-j 12 --record"` records the figures), the own checks and the views; about 4.5 hours with the top's whole run, over two of them in the top's extra DRC rules |
+| `make signoff` | Rebuilds release 1.1's databases from a clean checkout, applies ECO 1, and runs the whole `signoff` on both ECO configurations (`SIGNOFF_ARGS="-j 12 --record"` records the figures), the own checks and the views; 4 hours 25 minutes in run rebuild-4, nearly three of them in the top's whole run with the extra DRC rules |
 | `make release` | `signoff run --release` on both levels of release 1.2, after a recorded run (`make release-1.1` for release 1.1) |
 
 The build folder `build/` is a link to a folder outside the checkout and is never committed.
@@ -129,10 +130,8 @@ The build folder `build/` is a link to a folder outside the checkout and is neve
 
 ## Open items
 
-Open items stand in `signoff/pending`, a row each, with their figures.
+`signoff/pending` is empty. The items below are weaknesses that no check fails on.
 
-- `make signoff` has not yet run to its end in one piece at release 1.2 (run rebuild-4, see
-  above). The piecewise runs eco1-tile and eco1-top ran the same steps.
 - ECO 1 did not route only what it changed. Besides its six nets the router routed 254 others
   again, 82 of them clock nets, and three ways of holding the other nets failed or crashed the
   router ([runs/eco1/eco1.rst](runs/eco1/eco1.rst), section 3). The clock tree's cells and
