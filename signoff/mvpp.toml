@@ -145,3 +145,11 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched in the flow after synthesis; the RTL ties scan_out[3:0] low and leaves scan_in[3:0] unread"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "power_mw"            # the macro with its four tiles, on the workload at the typical corner
+max = 123.5                    # 10% below release 1.2's 137.24 mW

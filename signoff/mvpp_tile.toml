@@ -165,3 +165,11 @@ hold = { west_scan_enable = 0, west_scan_mode = 0 }
 ports = ["west_scan_in[0]", "west_scan_in[1]", "west_scan_out[0]", "west_scan_out[1]"]
 stage = "layout"
 reason = "the tile's two chains are stitched after global placement, from west_scan_in[1:0] to west_scan_out[1:0]"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[[goal]]
+figure = "power_mw"            # the tile's share of the top's 123.5 mW
+max = 16.3                     # 17.75 mW of release 1.2 less 1.56 mW for the sg13g2_buf_4 tree
