@@ -26,7 +26,6 @@ all: test
 -include flow/tile.mk
 -include flow/top.mk
 -include flow/views.mk
--include eco/eco1.mk
 
 # ----------------------------------------------------------------------------
 # Functional checks run in CI
@@ -42,7 +41,7 @@ mutants:
 	$(SIGNOFF) run $(TILE_CONFIG) --only coverage,mutants -j $(MUTANT_CORES) --out $(BUILD)/signoff/mutants_tile
 	$(SIGNOFF) run $(TOP_CONFIG) --only coverage,mutants -j $(MUTANT_CORES) --out $(BUILD)/signoff/mutants_top
 
-test: model bench xcheck xcheck-selftest mutants eco1-test
+test: model bench xcheck xcheck-selftest mutants
 
 # ----------------------------------------------------------------------------
 # Flow checks run in CI: the tile through global placement with its
@@ -62,11 +61,8 @@ ci-flow:
 # Full sign-off of both levels from a clean checkout
 # ----------------------------------------------------------------------------
 
-# Release 1.2 is ECO 1 on release 1.1's routed databases. Release 1.1's tile
-# is built first. The ECO tile, its views and its whole run go on beside
-# the build of release 1.1's top. The top is then signed off unchanged
-# with the ECO tile's views and a GDS merged again with the ECO tile's. The
-# hand-off views and the own checks that read only the databases go on
+# The tile is built first, and its whole run goes on beside the top's build.
+# The hand-off views and the own checks that read only the databases go on
 # beside the top's whole run; flat timing and the IR sum read that run's
 # extraction and report, so they come last.
 # A failing verdict does not stop the rebuild: a level's run, the own checks
@@ -86,37 +82,22 @@ OWN_CHECKS_LAYOUT = xcheck xcheck-selftest scan-shift scan-shift-selftest scan-s
                     top-crossings top-crossings-selftest
 OWN_CHECKS_SIGNOFF = flat-timing flat-timing-selftest ir-sum ir-sum-selftest
 
-.PHONY: signoff-1.1 signoff-tile-run signoff-top-run signoff-top-build signoff-beside-top \
-        signoff-beside-top-1.1 release-1.1
+.PHONY: signoff-tile-run signoff-top-run signoff-top-build signoff-beside-top
 
 signoff:
 	mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) tile-final
 	$(MAKE) tile-abstract TILE_VIEW_SOURCE=6_final
-	$(MAKE) signoff-eco1-tile & tile=$$!; \
-	$(MAKE) signoff-top-build; status=$$?; wait $$tile || status=1; exit $$status
-	$(MAKE) eco1-top-gds
+	$(MAKE) signoff-tile-run & tile_run=$$!; \
+	$(MAKE) signoff-top-build; status=$$?; wait $$tile_run; exit $$status
 	$(MAKE) signoff-beside-top & beside=$$!; \
-	$(MAKE) signoff-eco1-top-run; wait $$beside
-	$(MAKE) -k $(OWN_CHECKS_SIGNOFF) $(ECO1_CHECK_ARGS) || echo own-checks-signoff >> $(SIGNOFF_FAILED)
+	$(MAKE) signoff-top-run; wait $$beside
+	$(MAKE) -k $(OWN_CHECKS_SIGNOFF) $(OWN_CHECK_ARGS) || echo own-checks-signoff >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: no pass on $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
 signoff-beside-top:
 	$(MAKE) views views-check views-check-selftest || echo views >> $(SIGNOFF_FAILED)
-	$(MAKE) -k $(OWN_CHECKS_LAYOUT) $(ECO1_CHECK_ARGS) || echo own-checks-layout >> $(SIGNOFF_FAILED)
-
-# Release 1.1 as it was signed off: both levels' whole runs on its own
-# databases, and the own checks and views of those
-signoff-1.1:
-	mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED)
-	$(MAKE) tile-final
-	$(MAKE) tile-abstract TILE_VIEW_SOURCE=6_final
-	$(MAKE) signoff-tile-run & tile_run=$$!; \
-	$(MAKE) signoff-top-build; status=$$?; wait $$tile_run; exit $$status
-	$(MAKE) signoff-beside-top-1.1 & beside=$$!; \
-	$(MAKE) signoff-top-run; wait $$beside
-	$(MAKE) -k $(OWN_CHECKS_SIGNOFF) $(OWN_CHECK_ARGS) || echo own-checks-signoff >> $(SIGNOFF_FAILED)
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: no pass on $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	$(MAKE) -k $(OWN_CHECKS_LAYOUT) $(OWN_CHECK_ARGS) || echo own-checks-layout >> $(SIGNOFF_FAILED)
 
 signoff-tile-run:
 	$(SIGNOFF) run $(TILE_CONFIG) $(SIGNOFF_ARGS) > $(BUILD)/signoff-mvpp_tile.log 2>&1 \
@@ -135,17 +116,12 @@ signoff-top-build:
 	$(MAKE) top-pins-parasitics top-pins
 	$(MAKE) top-trim-parasitics top-trim
 
-signoff-beside-top-1.1:
-	$(MAKE) views-1.1 views-check-1.1 || echo views >> $(SIGNOFF_FAILED)
-	$(MAKE) -k $(OWN_CHECKS_LAYOUT) $(OWN_CHECK_ARGS) || echo own-checks-layout >> $(SIGNOFF_FAILED)
-
-# The release bars on both levels' databases as built, release 1.2's by
-# default. A release compares its figures with runs/signoff.csv, which a run
-# of its own writes first (--release and --record are not taken together),
-# and allows no open item. The tile goes first: the top's levels and power
+# The release bars on both levels' databases as built. A release compares
+# its figures with runs/signoff.csv, which a run of its own writes first
+# (--release and --record are not taken together), and allows no open item. The tile goes first: the top's levels and power
 # checks read the tile's report, which the tile's run empties while it runs.
-RELEASE_TILE_CONFIG ?= $(ECO1_TILE_CONFIG)
-RELEASE_TOP_CONFIG  ?= $(ECO1_TOP_CONFIG)
+RELEASE_TILE_CONFIG ?= $(TILE_CONFIG)
+RELEASE_TOP_CONFIG  ?= $(TOP_CONFIG)
 
 release:
 	mkdir -p $(BUILD)
@@ -156,9 +132,6 @@ release:
 	  tail -n 1 $$log; \
 	done; \
 	exit $$status
-
-release-1.1:
-	$(MAKE) release RELEASE_TILE_CONFIG=$(TILE_CONFIG) RELEASE_TOP_CONFIG=$(TOP_CONFIG)
 
 clean:
 	rm -rf $(BUILD)/*

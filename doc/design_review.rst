@@ -10,15 +10,18 @@ onward). Findings 11 to 15 do not come from that review, and no record of a seco
 They stand in the table from its first issue, with fixes that the same issue of the specification
 and the interface already state, and section 2 gives the evidence for each. Finding 16 is an
 erratum of release 1.1, fixed by ECO 1 in release 1.2, and section 3 gives its evidence. ECO 1
-adds two gates to the tile and changes no unit, link or budget of the plan. A later change of the
-architecture is reviewed as the plan was.
+adds two gates to the tile and changes no unit, link or budget of the plan. Findings 17 and 18
+come from the workload power of release 1.2 (``runs/power/breakdown.rst``) and are fixed in
+release 2.0, and section 4 gives what has been run for them. A later change of the architecture is
+reviewed as the plan was.
 
 1. Findings
 ===========
 
 Serious findings gave wrong results or missed a target. Moderate ones failed in a corner case, a
-build variant or a budget, and the minor one was a fault of the text alone. Testbench runs are
-named by their ``+test`` argument. The result column gives the outcome of the covering test or run.
+build variant or a budget. Minor ones were a fault of the text alone (finding 10) or cost power
+while every target was met (findings 17 and 18). Testbench runs are named by their ``+test``
+argument. The result column gives the outcome of the covering test or run.
 
 The findings are listed below.
 
@@ -134,6 +137,21 @@ The findings are listed below.
 |     | reaches every tile and clears the exchange   |          |                                          |                              |             |
 |     | registers.                                   |          |                                          |                              |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
+| 17  | Workload run of release 1.2 (run             | Minor    | Release 2.0. The read-data register of   | Testbench, all eight runs    | open until  |
+|     | power-base-top). The 1,128 registers of the  |          | each SRAM wrapper is clocked through     | (unchanged, passing on the   | the release |
+|     | candidate bank wrappers drew 6.2 mW, clocked |          | mvpp_clock_gate, enabled by              | new RTL with field_cycles    | 2.0 runs    |
+|     | in every cycle although a bank is read in    |          | read_pending, with scan_en as its test   | 218,241 as before), the      |             |
+|     | 47.7% of cycles. The launch data registers   |          | enable. Each feeder passes the loader's  | four-state reset check (make |             |
+|     | took the loader's write data on every        |          | write data to its banks only while the   | xcheck, passing), the        |             |
+|     | falling edge, and the macros' data pins drew |          | loader fills its stripe.                 | coverage and mutant checks,  |             |
+|     | 1.19 mW following them.                      |          |                                          | and the scan shift check     |             |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
+| 18  | Workload run of release 1.2 (run             | Minor    | Release 2.0. The tile's tree is built of | Flat timing check (skew      | open until  |
+|     | power-base-tile). The tile's clock tree of   |          | sg13g2_buf_4, and the tile's outline is  | across all core registers    | the release |
+|     | sg13g2_buf_8 drew 4.48 mW of the tile's      |          | derived again from the smaller cell      | and link hold, make          | 2.0 runs    |
+|     | 17.75 mW, the largest item that the          |          | area.                                    | flat-timing), and the tile's |             |
+|     | implementation sets in the tile.             |          |                                          | sign-off timing              |             |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
 
 The testbench results come from commit c6979dd, where all eight runs pass on the RTL with
 ``FIGURE field_cycles 218241``, the latency assertion holds in every sweep with at most 12 cycles
@@ -227,5 +245,18 @@ written. ECO 1's testbench patch adds the run and its script,
 
 On release 1.1's RTL (commit 44d544d) the run fails at the first entry that it checks. West buffer
 row 0 holds the vector sent in reset, and the block that follows it returns candidate 2 instead of
-candidate 1. ``make eco1-case-selftest`` repeats that run and requires it to fail on an edge buffer
-entry. On the RTL of release 1.2, which is release 1.1's with ECO 1's RTL patch, the run passes.
+candidate 1. At release 1.2 (commit 95581ff) ``make eco1-case-selftest`` repeats that run and
+requires it to fail on an edge buffer entry. On the RTL of release 1.2, which is release 1.1's with
+ECO 1's RTL patch, the run passes. Release 2.0 carries the change in its RTL and the run in its tile
+testbench.
+
+4. Findings 17 and 18
+=====================
+
+The fixes of findings 17 and 18 change the three SRAM wrappers, their connections in the top, the
+feeder's write data, and the tile's tree buffer, its ungated leaves and its outline. The top's testbench and the model are
+unchanged. On the RTL of release 2.0 all eight testbench runs pass with
+``FIGURE field_cycles 218241``, as on release 1.2, and ``tests/evaluators1.sh`` passes with 206,899
+cycles a field. The four-state reset check (``make xcheck``) finds no unknown control output after
+reset. The coverage and mutant checks, the scan shift check, flat timing and the sign-off runs of
+both levels are not yet recorded for release 2.0, and both findings stay open until they pass.

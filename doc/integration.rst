@@ -365,3 +365,51 @@ both goals met. The top's DRC and LVS take the tiles and the SRAMs as black boxe
 having passed its own DRC and LVS on the same GDS. Flat timing of both levels, the scan shift
 simulation, the floorplan, crossing and IR checks are the project's own, and all passed on the
 ECO databases. ``make views-1.1`` writes release 1.1's views to ``build/views-1.1``.
+
+12. Workload power
+==================
+
+Release 1.2 draws 137.24 mW on the testbench's workload run at the typical corner, as sign-off's
+power check gives it (runs power-base-tile and power-base-top, ``runs/power/breakdown.rst``). The
+main items are listed below.
+
++--------------------------------------------------+-----------+
+| Item                                             | Power     |
++==================================================+===========+
+| Top, its own cells and SRAMs                     | 66.25 mW  |
++--------------------------------------------------+-----------+
+| Top, of which the 13 SRAMs                       | 23.38 mW  |
++--------------------------------------------------+-----------+
+| Top, of which the clock tree                     | 17.3 mW   |
++--------------------------------------------------+-----------+
+| Tile, each of four                               | 17.75 mW  |
++--------------------------------------------------+-----------+
+| Tile, of which the clock tree                    | 4.48 mW   |
++--------------------------------------------------+-----------+
+| Total                                            | 137.24 mW |
++--------------------------------------------------+-----------+
+
+
+Release 2.0 reduces this power by the two measures below, with the function, the ports and the
+clock frequency unchanged.
+
++------------------+-------------------------------------------+-----------------------------------+
+| Measure          | Change                                    | Reason in release 1.2             |
++==================+===========================================+===================================+
+| SRAM wrappers    | The read-data register is clocked through | The candidate bank wrappers'      |
+|                  | a clock gate that opens in the cycle      | 1,128 registers drew 6.205 mW,    |
+|                  | after a read. Each feeder passes the      | clocked in every cycle while a    |
+|                  | loader's write data only while the loader | bank is read in 47.7% of cycles.  |
+|                  | fills its own stripe.                     | The macros' data pins drew 1.19   |
+|                  |                                           | mW following the loader's write   |
+|                  |                                           | data.                             |
++------------------+-------------------------------------------+-----------------------------------+
+| Tile clock tree  | Built of ``sg13g2_buf_4`` in place of     | The tree buffers drew 4.48 mW of  |
+|                  | ``sg13g2_buf_8``. The tile's outline is   | the tile's 17.75 mW.              |
+|                  | derived again from the smaller cell area. |                                   |
++------------------+-------------------------------------------+-----------------------------------+
+
+
+Every new clock gate is opened by ``scan_en`` in shift mode, as the other gates are. The views,
+clock arrivals and sizes given in sections 1 to 11 are those of release 1.2. The figures of
+release 2.0, its power included, will be given in ``runs/power/`` once its runs are made.

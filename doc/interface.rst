@@ -554,10 +554,10 @@ rest of the tile's behaviour unchanged.
 
 The change is covered by run reset_exchange of the tile testbench, which offers exchange vectors to
 all 12 entries that the exchange inputs write while the tile is held in reset, in functional and in
-scan mode, and checks them through block results after the release. ECO 1's testbench patch
-(``eco/eco1/tb.patch``) adds the run and its script ``tests/cases/tile/reset_exchange.hex``. On
-release 1.1's RTL the run fails at west buffer row 0, and ``make eco1-case-selftest`` repeats that
-failing run.
+scan mode, and checks them through block results after the release. The run's script is
+``tests/cases/tile/reset_exchange.hex``. On release 1.1's RTL the run fails at west buffer row 0,
+which ``make eco1-case-selftest`` repeats at release 1.2 (commit 95581ff). From release 2.0 the
+change is part of the RTL and the run part of the tile testbench.
 
 
 8. Tile ports

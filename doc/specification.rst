@@ -244,9 +244,37 @@ rising-edge registers after edge t. The wrapper captures them on the falling edg
 samples them at edge t + 1, and the read data are in the read-data register after edge t + 2,
 where they stay until the next read. ``A_MEN`` is the request, ``A_WEN`` the request of a write and
 ``A_REN`` the request of a read. ``A_DLY`` is tied to 1, ``A_BM`` to all ones and the BIST inputs to
-their inactive values. Each memory has one port. The loader writes a candidate bank only while its
-feeder does not read it, and the users of a vector memory or the boundary memory share its port by
-a fixed table that repeats every eight cycles.
+their inactive values.
+
+The wrapper's registers are clocked as below. The read-data register is loaded only when a read
+was sampled, through a clock gate, and the other registers in every cycle.
+
++-----------------------+---------+-----------------------------------+-----------------------------+
+| Register              | Edge    | Clock                             | Loaded                      |
++=======================+=========+===================================+=============================+
+| ``launch_enable``,    | Falling | ``clock``                         | In every cycle              |
+| ``launch_write``,     |         |                                   |                             |
+| ``launch_read``,      |         |                                   |                             |
+| ``launch_address``,   |         |                                   |                             |
+| ``launch_data``       |         |                                   |                             |
++-----------------------+---------+-----------------------------------+-----------------------------+
+| ``read_pending``      | Rising  | ``clock``                         | In every cycle              |
++-----------------------+---------+-----------------------------------+-----------------------------+
+| ``read_data``         | Rising  | ``mvpp_clock_gate``, enabled by   | In the cycle after a read   |
+|                       |         | ``read_pending``                  | was sampled                 |
++-----------------------+---------+-----------------------------------+-----------------------------+
+
+The gate takes its test enable from the wrapper's ``test_enable`` input, which the top ties to
+``scan_en`` (section 4.8). Each feeder passes the loader's write data to its two banks only while
+the loader fills its own stripe (``load_stripe``), and zero otherwise, so the launch data registers
+and the data pins of the other stripes' banks stay still. Release 2.0 added both because the
+candidate bank wrappers' registers, clocked in every cycle, drew 6.2 mW on the workload of release
+1.2 while a bank is read in 47.7% of cycles, and the macros' data pins drew 1.19 mW following the
+loader's write data (runs/power/breakdown.rst, section 4).
+
+Each memory has one port. The loader writes a candidate bank only while its feeder does not read
+it, and the users of a vector memory or the boundary memory share its port by a fixed table that
+repeats every eight cycles.
 
 The loader writes the idle bank of the four stripes (A and B alternately) at up to one word a
 cycle. The feeder reads the relaxing bank of its stripe only, 8 words in an 8-cycle slot and 12 in
@@ -600,6 +628,9 @@ top's latest may follow the tiles' earliest by at most as much. These counts com
 pitch. At the 705.12 um pitch the same counts were kept (run top-52), and the lines' timing there
 is given by the flat timing check of that run.
 
+The tile's tree is built of ``sg13g2_buf_4``, because in release 1.2 its tree of ``sg13g2_buf_8``
+drew 4.48 mW of the tile's 17.75 mW on the workload (runs/power/breakdown.rst, section 4.4).
+
 4.3 Skew
 --------
 
@@ -673,6 +704,9 @@ slow corner at the capture register's load. With the 5% derate and the setup unc
 clock skew. Clocking the SRAMs slightly ahead of the registers helps the read path and the input
 hold together.
 
+The read-data register's gate is an ``mvpp_clock_gate`` enabled by ``read_pending``, a
+rising-edge register, so its enable has a whole cycle.
+
 4.6 Resets
 ----------
 
@@ -727,10 +761,12 @@ from 0011 to 1100 can be read as 1111, which runs 15 sweeps and more than 260,00
 ---------
 
 MVPP is timed in two modes, func and shift. In shift both clocks run at 25 MHz on their own ports,
-in phase, with ``scan_en`` and ``scan_mode`` at 1. With ``scan_mode`` = 1 every reset comes
-straight from its port, past the synchronizers in the top and the reset register in each tile.
-Every flip-flop is scanned, and every clock gate is the IHP scan clock gate, with its test enable on
-``scan_en``.
+in phase, with ``scan_en`` and ``scan_mode`` at 1. With ``scan_mode`` = 1 every reset comes straight
+from its port, past the synchronizers in the top and the reset register in each tile. Every
+flip-flop is scanned, and every clock gate is the IHP scan clock gate (``sg13g2_slgcp_1``), with its
+test enable on ``scan_en``. The scan enable therefore opens every gate in shift, those of the tiles
+and the read-data gate of each SRAM wrapper included, and every register is clocked in every shift
+cycle.
 
 5. Floorplan
 ============

@@ -7,20 +7,15 @@ VIEWS_OUT          ?= $(BUILD)/views
 VIEWS_WORK         ?= $(BUILD)/views-work
 VIEWS_THREADS      ?= 4
 
-# The views are release 1.2's, of the ECO databases. views-1.1 writes
-# release 1.1's to a folder of their own.
-VIEWS_TILE_CONFIG  ?= $(ECO1_TILE_CONFIG)
-VIEWS_TOP_CONFIG   ?= $(ECO1_TOP_CONFIG)
-VIEWS_TILE_RESULTS ?= $(ECO1_TILE_RESULTS)
+VIEWS_TILE_CONFIG  ?= $(TILE_CONFIG)
+VIEWS_TOP_CONFIG   ?= $(TOP_CONFIG)
+VIEWS_TILE_RESULTS ?= $(TILE_RESULTS)
 
 # The top's final database is the variant that its sign-off configuration
 # names as top_results.
 VIEWS_TOP_RESULTS  ?= $(shell sed -n 's/^top_results *= *"\(.*\)"/\1/p' $(VIEWS_TOP_CONFIG))
 
-VIEWS_1.1_ARGS = VIEWS_OUT=$(BUILD)/views-1.1 VIEWS_WORK=$(BUILD)/views-work-1.1 \
-                 VIEWS_TILE_CONFIG=$(TILE_CONFIG) VIEWS_TOP_CONFIG=$(TOP_CONFIG) VIEWS_TILE_RESULTS=$(TILE_RESULTS)
-
-.PHONY: views views-tile views-top views-check views-check-selftest views-1.1 views-check-1.1
+.PHONY: views views-tile views-top views-check views-check-selftest
 
 # ----------------------------------------------------------------------------
 # Corners and libraries
@@ -143,12 +138,6 @@ views-top:
 views:
 	$(MAKE) views-tile
 	$(MAKE) views-top
-
-views-1.1:
-	$(MAKE) views $(VIEWS_1.1_ARGS)
-
-views-check-1.1:
-	$(MAKE) views-check views-check-selftest $(VIEWS_1.1_ARGS)
 
 # ----------------------------------------------------------------------------
 # Check of the views against each other

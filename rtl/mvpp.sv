@@ -370,111 +370,123 @@ module mvpp
   // ---------------------------------------------------------------------------
 
   mvpp_sram_512x64 u_bank_a0 (
-    .clock      (clk),
-    .request    (bank_request[0][0]),
-    .write      (bank_write[0][0]),
-    .address    (bank_address[0][0]),
-    .write_data (bank_write_data[0]),
-    .read_data  (bank_read_data[0][0])
+    .clock       (clk),
+    .test_enable (scan_en),
+    .request     (bank_request[0][0]),
+    .write       (bank_write[0][0]),
+    .address     (bank_address[0][0]),
+    .write_data  (bank_write_data[0]),
+    .read_data   (bank_read_data[0][0])
   );
 
   mvpp_sram_512x64 u_bank_b0 (
-    .clock      (clk),
-    .request    (bank_request[0][1]),
-    .write      (bank_write[0][1]),
-    .address    (bank_address[0][1]),
-    .write_data (bank_write_data[0]),
-    .read_data  (bank_read_data[0][1])
+    .clock       (clk),
+    .test_enable (scan_en),
+    .request     (bank_request[0][1]),
+    .write       (bank_write[0][1]),
+    .address     (bank_address[0][1]),
+    .write_data  (bank_write_data[0]),
+    .read_data   (bank_read_data[0][1])
   );
 
   mvpp_sram_512x64 u_bank_a1 (
-    .clock      (clk),
-    .request    (bank_request[1][0]),
-    .write      (bank_write[1][0]),
-    .address    (bank_address[1][0]),
-    .write_data (bank_write_data[1]),
-    .read_data  (bank_read_data[1][0])
+    .clock       (clk),
+    .test_enable (scan_en),
+    .request     (bank_request[1][0]),
+    .write       (bank_write[1][0]),
+    .address     (bank_address[1][0]),
+    .write_data  (bank_write_data[1]),
+    .read_data   (bank_read_data[1][0])
   );
 
   mvpp_sram_512x64 u_bank_b1 (
-    .clock      (clk),
-    .request    (bank_request[1][1]),
-    .write      (bank_write[1][1]),
-    .address    (bank_address[1][1]),
-    .write_data (bank_write_data[1]),
-    .read_data  (bank_read_data[1][1])
+    .clock       (clk),
+    .test_enable (scan_en),
+    .request     (bank_request[1][1]),
+    .write       (bank_write[1][1]),
+    .address     (bank_address[1][1]),
+    .write_data  (bank_write_data[1]),
+    .read_data   (bank_read_data[1][1])
   );
 
   mvpp_sram_512x64 u_bank_a2 (
-    .clock      (clk),
-    .request    (bank_request[2][0]),
-    .write      (bank_write[2][0]),
-    .address    (bank_address[2][0]),
-    .write_data (bank_write_data[2]),
-    .read_data  (bank_read_data[2][0])
+    .clock       (clk),
+    .test_enable (scan_en),
+    .request     (bank_request[2][0]),
+    .write       (bank_write[2][0]),
+    .address     (bank_address[2][0]),
+    .write_data  (bank_write_data[2]),
+    .read_data   (bank_read_data[2][0])
   );
 
   mvpp_sram_512x64 u_bank_b2 (
-    .clock      (clk),
-    .request    (bank_request[2][1]),
-    .write      (bank_write[2][1]),
-    .address    (bank_address[2][1]),
-    .write_data (bank_write_data[2]),
-    .read_data  (bank_read_data[2][1])
+    .clock       (clk),
+    .test_enable (scan_en),
+    .request     (bank_request[2][1]),
+    .write       (bank_write[2][1]),
+    .address     (bank_address[2][1]),
+    .write_data  (bank_write_data[2]),
+    .read_data   (bank_read_data[2][1])
   );
 
   mvpp_sram_512x64 u_bank_a3 (
-    .clock      (clk),
-    .request    (bank_request[3][0]),
-    .write      (bank_write[3][0]),
-    .address    (bank_address[3][0]),
-    .write_data (bank_write_data[3]),
-    .read_data  (bank_read_data[3][0])
+    .clock       (clk),
+    .test_enable (scan_en),
+    .request     (bank_request[3][0]),
+    .write       (bank_write[3][0]),
+    .address     (bank_address[3][0]),
+    .write_data  (bank_write_data[3]),
+    .read_data   (bank_read_data[3][0])
   );
 
   mvpp_sram_512x64 u_bank_b3 (
-    .clock      (clk),
-    .request    (bank_request[3][1]),
-    .write      (bank_write[3][1]),
-    .address    (bank_address[3][1]),
-    .write_data (bank_write_data[3]),
-    .read_data  (bank_read_data[3][1])
+    .clock       (clk),
+    .test_enable (scan_en),
+    .request     (bank_request[3][1]),
+    .write       (bank_write[3][1]),
+    .address     (bank_address[3][1]),
+    .write_data  (bank_write_data[3]),
+    .read_data   (bank_read_data[3][1])
   );
 
   mvpp_sram_256x48 u_vector0 (
-    .clock      (clk),
-    .request    (vector_request[0]),
-    .write      (vector_write[0]),
-    .address    (vector_address[0]),
-    .write_data (vector_write_data[0]),
-    .read_data  (vector_read_data[0])
+    .clock       (clk),
+    .test_enable (scan_en),
+    .request     (vector_request[0]),
+    .write       (vector_write[0]),
+    .address     (vector_address[0]),
+    .write_data  (vector_write_data[0]),
+    .read_data   (vector_read_data[0])
   );
 
   mvpp_sram_256x48 u_vector1 (
-    .clock      (clk),
-    .request    (vector_request[1]),
-    .write      (vector_write[1]),
-    .address    (vector_address[1]),
-    .write_data (vector_write_data[1]),
-    .read_data  (vector_read_data[1])
+    .clock       (clk),
+    .test_enable (scan_en),
+    .request     (vector_request[1]),
+    .write       (vector_write[1]),
+    .address     (vector_address[1]),
+    .write_data  (vector_write_data[1]),
+    .read_data   (vector_read_data[1])
   );
 
   mvpp_sram_256x48 u_vector2 (
-    .clock      (clk),
-    .request    (vector_request[2]),
-    .write      (vector_write[2]),
-    .address    (vector_address[2]),
-    .write_data (vector_write_data[2]),
-    .read_data  (vector_read_data[2])
+    .clock       (clk),
+    .test_enable (scan_en),
+    .request     (vector_request[2]),
+    .write       (vector_write[2]),
+    .address     (vector_address[2]),
+    .write_data  (vector_write_data[2]),
+    .read_data   (vector_read_data[2])
   );
 
   mvpp_sram_256x48 u_vector3 (
-    .clock      (clk),
-    .request    (vector_request[3]),
-    .write      (vector_write[3]),
-    .address    (vector_address[3]),
-    .write_data (vector_write_data[3]),
-    .read_data  (vector_read_data[3])
+    .clock       (clk),
+    .test_enable (scan_en),
+    .request     (vector_request[3]),
+    .write       (vector_write[3]),
+    .address     (vector_address[3]),
+    .write_data  (vector_write_data[3]),
+    .read_data   (vector_read_data[3])
   );
 
   // ---------------------------------------------------------------------------
@@ -508,12 +520,13 @@ module mvpp
   );
 
   mvpp_sram_256x32 u_boundary_memory (
-    .clock      (clk),
-    .request    (boundary_request),
-    .write      (boundary_write),
-    .address    (boundary_address),
-    .write_data (boundary_write_word),
-    .read_data  (boundary_read_word)
+    .clock       (clk),
+    .test_enable (scan_en),
+    .request     (boundary_request),
+    .write       (boundary_write),
+    .address     (boundary_address),
+    .write_data  (boundary_write_word),
+    .read_data   (boundary_read_word)
   );
 
   // ---------------------------------------------------------------------------

@@ -145,7 +145,9 @@ module mvpp_feeder
     end
   end
 
-  assign bank_write_data = load_data;
+  // Only this stripe's words reach the banks' launch registers, so that
+  // their data pins stay still while the loader fills the other stripes.
+  assign bank_write_data = load_stripe == 2'(STRIPE) ? load_data : '0;
 
   always_ff @(posedge clock) begin
     for (int b = 0; b < 2; b++) begin

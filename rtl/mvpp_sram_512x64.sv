@@ -5,6 +5,7 @@
 
 module mvpp_sram_512x64 (
   input  logic          clock,
+  input  logic          test_enable,
   input  logic          request,
   input  logic          write,
   input  logic [8:0]    address,
@@ -19,6 +20,7 @@ module mvpp_sram_512x64 (
   logic [63:0]   launch_data;
   logic [63:0]   macro_data;
   logic          read_pending;
+  logic          capture_clock;
 
   // ---------------------------------------------------------------------------
   // Falling-edge launch
@@ -68,10 +70,15 @@ module mvpp_sram_512x64 (
 
   // Loaded only in the cycle after a read was sampled, so read_data holds
   // between reads.
-  always_ff @(posedge clock) begin
-    if (read_pending) begin
-      read_data <= macro_data;
-    end
+  mvpp_clock_gate u_capture_gate (
+    .clock       (clock),
+    .enable      (read_pending),
+    .test_enable (test_enable),
+    .gated_clock (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    read_data <= macro_data;
   end
 
 endmodule

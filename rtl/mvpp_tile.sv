@@ -108,6 +108,7 @@ module mvpp_tile
 
   mvpp_tile_window u_window (
     .clock             (clock),
+    .reset_n           (reset_n),
     .test_enable       (west_scan_enable),
     .next_word_valid   (lane_input.word_valid),
     .next_word_row     (lane_input.word_row),

@@ -21,7 +21,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[extra_bench]]
 top = "mvpp_tile_tb"
 files = ["tb/mvpp_tile_tb.sv"]
-plusargs = ["+test=tile"]
+plusargs = ["+test=tile", "+test=reset_exchange"]
 
 [[mode]]
 name = "func"
@@ -35,11 +35,12 @@ sdc = ["constraints/tile/mvpp_tile_shift.sdc"]
 # Port budgets, from the mean clock arrival of each tile
 # ----------------------------------------------------------------------------
 # Tile-to-tile links: output -max + input -max >= 8.224 + 0.02 (channel)
-# + 0.2 (tile roots) = 8.444 ns; the sender, which may cross the whole
-# 615 um tile, gets 4.92 ns and the receiver 3.02 ns. Every link output keeps
-# 0.75 ns of minimum delay at the fast corner; the receiver counts on 0.55 ns
-# of it, 0.2 ns going to the skew between tile roots. The same budgets hold
-# in shift mode.
+# + 0.2 (tile roots) = 8.444 ns. The sender, whose register may lie across
+# the tile from its port, gets 4.92 ns and the receiver 3.02 ns. The split
+# was set for a tile planned 615 um wide and holds for the 679.68 um tile as
+# built. Every link output keeps 0.75 ns of minimum delay at the fast
+# corner. The receiver counts on 0.55 ns of it, 0.2 ns going to the skew
+# between tile roots. The same budgets hold in shift mode.
 
 [[timing.port]]
 name = "west_lane*"

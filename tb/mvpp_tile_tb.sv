@@ -38,6 +38,9 @@ module mvpp_tile_tb;
   //   5   RESET      west_reset_n
   //   6   SCAN_MODE  west_scan_mode
   //   7   WATCHDOG   clock cycles
+  //   8   ENTRY      store entry        present and vector
+  //                  (the store entry that the blocks from here on follow alone, named when a
+  //                  result is wrong; an entry of 0 is none)
 
   localparam logic [7:0] OP_END       = 8'h0;
   localparam logic [7:0] OP_LANE      = 8'h1;
@@ -47,6 +50,7 @@ module mvpp_tile_tb;
   localparam logic [7:0] OP_RESET     = 8'h5;
   localparam logic [7:0] OP_SCAN_MODE = 8'h6;
   localparam logic [7:0] OP_WATCHDOG  = 8'h7;
+  localparam logic [7:0] OP_ENTRY     = 8'h8;
 
   // ---------------------------------------------------------------------------
   // Ports
@@ -127,8 +131,12 @@ module mvpp_tile_tb;
   logic [RETURN_W-1:0]   pending_return [PENDING];
   logic [EXCHANGE_W-1:0] pending_west [PENDING];
   logic [EXCHANGE_W-1:0] pending_east [PENDING];
+  logic [11:0]           pending_entry [PENDING];
+  logic [18:0]           pending_value [PENDING];
   int                    pending_head = 0;
   int                    pending_count = 0;
+  logic [11:0]           named_entry = '0;
+  logic [18:0]           named_value = '0;
 
   // ---------------------------------------------------------------------------
   // Helpers
@@ -178,6 +186,23 @@ module mvpp_tile_tb;
   function automatic string exchange_text(input logic [EXCHANGE_W-1:0] value);
     return $sformatf("valid %0d sweep_odd %0d row %0d dx %0d dy %0d", value[21], value[20], value[19:18],
                      $signed(value[9:0]), $signed(value[17:10]));
+  endfunction
+
+  // Store in bits 11:8, slot or bank in 7:4, entry in 3:0 (0 for row -1)
+  function automatic string entry_text(input logic [11:0] entry, input logic [18:0] value);
+    string name;
+    int    row;
+
+    row = int'(entry[3:0]) - 1;
+    case (entry[11:8])
+      4'd1:    name = $sformatf("window slot %0d row %0d", entry[7:4], row);
+      4'd2:    name = $sformatf("west buffer row %0d", row);
+      4'd3:    name = "east buffer row -1";
+      default: name = $sformatf("east buffer bank %0d row %0d", entry[7:4], row);
+    endcase
+    if (!value[18])
+      return {name, " is not missing: "};
+    return $sformatf("%s does not hold dx %0d dy %0d: ", name, $signed(value[9:0]), $signed(value[17:10]));
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -344,25 +369,29 @@ module mvpp_tile_tb;
     return_t       own_return;
     exchange_t     west_out;
     exchange_t     east_out;
+    string         entry;
 
     own_return = west_return[0 +: RETURN_W];
     west_out   = west_exchange_out;
     east_out   = east_exchange_out;
     slot       = pending_head;
+    entry      = "";
+    if (pending_count > 0 && pending_entry[slot] != 0)
+      entry = entry_text(pending_entry[slot], pending_value[slot]);
 
     if (pending_count > 0 && pending_edge[slot] < edges)
-      fail($sformatf("no result for the block due at edge %0d: expected %s", pending_edge[slot],
+      fail($sformatf("%sno result for the block due at edge %0d: expected %s", entry, pending_edge[slot],
                      return_text(pending_return[slot])));
 
     if (pending_count > 0 && pending_edge[slot] == edges) begin
       if (own_return !== pending_return[slot])
-        fail($sformatf("west return lane 0: %s, expected %s", return_text(own_return),
+        fail($sformatf("%swest return lane 0: %s, expected %s", entry, return_text(own_return),
                        return_text(pending_return[slot])));
       if (pending_west[slot][21] ? west_out !== pending_west[slot] : west_out.valid !== 1'b0)
-        fail($sformatf("west_exchange_out: %s, expected %s", exchange_text(west_out),
+        fail($sformatf("%swest_exchange_out: %s, expected %s", entry, exchange_text(west_out),
                        exchange_text(pending_west[slot])));
       if (pending_east[slot][21] ? east_out !== pending_east[slot] : east_out.valid !== 1'b0)
-        fail($sformatf("east_exchange_out: %s, expected %s", exchange_text(east_out),
+        fail($sformatf("%seast_exchange_out: %s, expected %s", entry, exchange_text(east_out),
                        exchange_text(pending_east[slot])));
       pending_head  = (pending_head + 1) % PENDING;
       pending_count--;
@@ -377,13 +406,30 @@ module mvpp_tile_tb;
   // Script
   // ---------------------------------------------------------------------------
 
+  // Scripts are read from the tree that holds this file, so that a patched
+  // copy of the tree runs its own cases from the project's root.
+  function automatic string case_folder();
+    string source;
+    int    slashes;
+
+    source  = `__FILE__;
+    slashes = 0;
+    for (int i = source.len() - 1; i >= 0; i--)
+      if (source[i] == "/") begin
+        slashes++;
+        if (slashes == 2)
+          return {source.substr(0, i), "tests/cases/tile/"};
+      end
+    return "tests/cases/tile/";
+  endfunction
+
   task automatic load_script();
     string path;
     int    descriptor;
 
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=NAME given");
-    path = {"tests/cases/tile/", test_name, ".hex"};
+    path = {case_folder(), test_name, ".hex"};
     descriptor = $fopen(path, "r");
     if (descriptor == 0)
       fail({"missing run script ", path});
@@ -465,6 +511,8 @@ module mvpp_tile_tb;
           pending_return[slot] = a[RETURN_W-1:0];
           pending_west[slot]   = b[EXCHANGE_W-1:0];
           pending_east[slot]   = c[EXCHANGE_W-1:0];
+          pending_entry[slot]  = named_entry;
+          pending_value[slot]  = named_value;
           pending_count++;
         end
         OP_CONFIG:
@@ -477,6 +525,10 @@ module mvpp_tile_tb;
           west_scan_mode = a[0];
         OP_WATCHDOG:
           watchdog_limit = longint'(a);
+        OP_ENTRY: begin
+          named_entry = a[11:0];
+          named_value = b[18:0];
+        end
         default:
           fail($sformatf("unknown operation %0h at entry %0d", op, position - 4));
       endcase

@@ -26,7 +26,8 @@ cases-check:
 	diff <(cd tests/cases && ls *.hex) <(cd $(CASES_FRESH) && ls *.hex)
 	for file in $(CASES_FRESH)/*.hex; do cmp $$file tests/cases/$$(basename $$file) || exit 1; done
 	$(PYTHON) tests/make_tile_cases.py --out $(CASES_FRESH)/tile
-	cmp $(CASES_FRESH)/tile/tile.hex tests/cases/tile/tile.hex
+	diff <(cd tests/cases/tile && ls *.hex) <(cd $(CASES_FRESH)/tile && ls *.hex)
+	for file in $(CASES_FRESH)/tile/*.hex; do cmp $$file tests/cases/tile/$$(basename $$file) || exit 1; done
 
 # Every bench run on a copy of the RTL with one evaluator a tile
 evaluators1:

@@ -48,7 +48,7 @@ set outside [at_mean_arrival clk]
 # Both tiles count from their own mean clock arrival, and tile roots may
 # differ by 0.2 ns. A link fits 8.474 - 0.25 = 8.224 ns when output -max plus
 # input -max is at least 8.224 + 0.02 (channel) + 0.2 (roots) = 8.444 ns.
-# The sender may cross the whole 615 um tile after its register, so it gets
+# The sender may cross the whole tile after its register, so it gets
 # the larger share: 8.224 - 3.3 = 4.92 ns to its port, against 3.02 ns from
 # the port to the edge register of the receiver.
 #

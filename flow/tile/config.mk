@@ -27,12 +27,14 @@ export FLOW_SDC           = $(SDC_FILE)
 # ----------------------------------------------------------------------------
 
 # The height carries 577 west pins at 1.26 um. The width follows from the
-# routed cells of the first tile at full size (282,881 um2, run
-# tile-corner-rc): over 52% of the 793.80 um core height they need a core
-# 685.3 um wide, which the site grid (0.48 um) rounds to 1,428 sites, or
-# 685.44 um. The die adds 4.80 um each side for the pins: 695.04 x 801.36 um.
-export DIE_AREA           = 0 0 695.04 801.36
-export CORE_AREA          = 4.80 3.78 690.24 797.58
+# routed cells of the tile with its sg13g2_buf_4 tree. At a core 677.28 um
+# wide they took 276,449 um2 at global route (run power-tile-a), 51.4%,
+# below the band. For 52% of the 793.80 um core height that area needs a
+# core 670.4 um wide, which the site grid (0.48 um) rounds to 1,396 sites,
+# or 670.08 um. The die adds 4.80 um each side for the pins: 679.68 x
+# 801.36 um.
+export DIE_AREA           = 0 0 679.68 801.36
+export CORE_AREA          = 4.80 3.78 674.88 797.58
 export PRE_FLOORPLAN_TCL  = $(TILE_FLOW)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan_post.tcl
 export IO_CONSTRAINTS     = $(TILE_FLOW)/pins.tcl
@@ -64,7 +66,14 @@ export POST_RESIZE_TCL        = $(FLOW_COMMON)/place_repair.tcl
 # flip-flops (run tile-52, 16,558 um2). At 100 um the builder drives the 16
 # leaf buffers of a lane's gated tree from one buffer, which cts_post.tcl
 # splits to the kit's fanout limit of 8.
+#
+# The tree is built of sg13g2_buf_4. With sg13g2_buf_8 its 538 buffers and
+# 135 dummy loads took 4.48 of the tile's 17.75 mW on the workload (run
+# power-base-tile). With sg13g2_buf_4 the buffers took 3.0 mW in place of
+# 4.6 on the same placement (run power-tree-a, global route), for 0.43 ns
+# more insertion delay and the same 2nd to 98th percentile spread.
 export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_LIST           = sg13g2_buf_4
 export POST_CTS_TCL           = $(TILE_FLOW)/cts_post.tcl
 
 # Estimates scaled to sign-off's slow and fast wire capacitance, and a hold

@@ -26,6 +26,26 @@ utl::info FLW 60 "$renamed clock tree names without brackets"
 
 source $::env(FLOW_COMMON)/clock_fanout.tcl
 utl::info FLW 61 "[split_clock_fanout clkbuf* 8] tree buffers added for the fanout limit"
+
+# ----------------------------------------------------------------------------
+# Leaves of the ungated tree
+# ----------------------------------------------------------------------------
+
+# The registers on the ungated clock are few and far apart, so their leaf
+# buffers drive long nets. As sg13g2_buf_4 they left 5 clock pins at up to
+# 205 ps of slew at the typical corner (run power-tile-a, limit 150 ps), so
+# those leaves are sg13g2_buf_8. The detailed placement after repair
+# legalizes them.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set upsized 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_*_west_clock_0_regs* [$inst getName]] &&
+      [[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+    $inst swapMaster $leaf_master
+    incr upsized
+  }
+}
+utl::info FLW 62 "$upsized leaves of the ungated tree upsized to sg13g2_buf_8"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
