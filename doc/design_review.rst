@@ -258,5 +258,9 @@ feeder's write data, and the tile's tree buffer, its ungated leaves and its outl
 unchanged. On the RTL of release 2.0 all eight testbench runs pass with
 ``FIGURE field_cycles 218241``, as on release 1.2, and ``tests/evaluators1.sh`` passes with 206,899
 cycles a field. The four-state reset check (``make xcheck``) finds no unknown control output after
-reset. The coverage and mutant checks, the scan shift check, flat timing and the sign-off runs of
-both levels are not yet recorded for release 2.0, and both findings stay open until they pass.
+reset. On the first implementation (runs power-tile-d and power-top-d, ``runs/power/attempt-1.rst``)
+the coverage and mutant checks pass at both levels, the scan shift check passes for all 12 chains,
+and the workload power is 127.76 mW against release 1.2's 137.24 mW. Flat timing fails there: the
+skew is 0.931 ns at the slow corner, because the tile's tree of sg13g2_buf_4 spreads its gated
+groups over 0.64 ns, and the scan output path misses setup by 0.080 ns. Both findings stay open
+until release 2.0's runs pass.

@@ -96,3 +96,12 @@ eco1-hold-near-gates,mvpp_tile,eco-route,,,,0,2,,,uncommitted,eco1/eco1.rst
 eco1-tile,mvpp_tile,signoff,0.118,0,0.042,0,0,282520,19614,ebc8839,eco1/eco1.rst
 eco1-top,mvpp,signoff,0.263,0,0.095,0,0,408013,,4376754,eco1/eco1.rst
 rebuild-4,mvpp,signoff,0.263,0,0.095,0,0,408013,,4376754,release/rebuild-4.rst
+power-base-tile,mvpp_tile,signoff,0.118,0,0.042,0,,282520,,95581ff,power/breakdown.rst
+power-base-top,mvpp,signoff-power,,,,,,,,95581ff,power/breakdown.rst
+power-tree-a,mvpp_tile,grt,-0.576,,,,,279354,,uncommitted,power/plan.rst
+power-tree-g,mvpp_tile,grt,-0.705,,,,,278265,,uncommitted,power/plan.rst
+power-tile-a,mvpp_tile,signoff,0.063,0,0.017,0,0,276727,14182,uncommitted,power/attempt-1.rst
+power-top-a,mvpp,cts,,,,,,,,uncommitted,power/plan.rst
+power-top-tree-b4,mvpp,cts,,,,,,,,uncommitted,power/plan.rst
+power-tile-d,mvpp_tile,signoff,0.0065,0,0.028,0,0,278028,14182,2535533,power/attempt-1.rst
+power-top-d,mvpp,signoff-nodrc,0.186,0,0.102,0,,397460,12532,2535533,power/attempt-1.rst

@@ -135,6 +135,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_pre.tcl
 # row over capacity; the placed database cleared in 50.
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 
+# The router's incremental pass after the repair at global route stopped on
+# an SRAM output net with GRT-0183 (heap underflow, run power-top-d). The
+# repair there is left out: in release 1.2 it added 13 buffers and 61 hold
+# buffers, and the ECO rounds on sign-off parasitics repair slew,
+# capacitance, setup and hold after routing.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_post.tcl
 
 # Decap cells break the kit's Metal1 spacing rule (M1.b); fill only.

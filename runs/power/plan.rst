@@ -78,6 +78,16 @@ mvpp_tile       <= 16.3     17.75 mW less measure 1 (1.56 mW), rounded up
 - The SRAM accesses follow the slot table and are each used. Buffering
   the boundary memory's row -1 entries would save at most 0.84 mW and
   change the feeder's schedule.
-- The top's clock tree keeps sg13g2_buf_8, because its balance against
-  the tiles' insertion delay sets the skew figure that is closest to its
-  limit.
+- The top's clock tree keeps sg13g2_buf_8. Built of sg13g2_buf_4 on
+  release 1.2's placement (run power-top-tree-b4, tree stage), its
+  registers spread from 2.261 to 3.538 ns at the slow corner before the
+  balance, against 1.894 to 2.525 ns with sg13g2_buf_8, and the skew
+  figure is the one closest to its limit.
+
+4 Judged
+--------
+
+The first implementation with measures 1 to 3 (runs power-tile-d and
+power-top-d) draws 127.76 mW, the tile 16.386 mW. Neither goal is met, and
+the tile's tree broke the flat skew limit. ``runs/power/attempt-1.rst``
+gives the figures by group and unit and the next steps.

@@ -12,50 +12,45 @@ south edge of an L-shaped outline.
 The routed tile, its cells coloured by unit, is in [runs/tile/final-tile.png](runs/tile/final-tile.png)
 (run tile-52-final, whose database the release rebuild repeated).
 
-## Status: release 1.2 (ECO 1)
+## Status: release 1.2 signed off, release 2.0 (power recovery) in progress
 
-Release 1.2 is ECO 1 on release 1.1's routed databases. A tile no longer takes an exchange
-vector while it is in reset: both exchange valid bits are gated with the tile's reset, which
-release 1.1 left out of the edge buffers' write enables (MVPP interface notes, section 7.5). The
-change is made as a late change on a signed-off block is made. make rebuilds release 1.1's
-databases from its unchanged design files, the RTL and testbench changes are patches in
-`eco/eco1/` applied to a copy of the tree, and `flow/eco1/tile_eco.tcl` adds two
-sg13g2_and2_1 cells in sites that fill cells held on the routed tile, moving or resizing no
-existing cell. The top's database is release 1.1's, unchanged, and is signed off again with the
-ECO tile's views and GDS. The ECO and its figures are recorded in
-[runs/eco1/eco1.rst](runs/eco1/eco1.rst).
+Release 1.2 (commit 95581ff) is the signed-off release. Release 2.0 recovers workload power with
+the function, the clock and every other target unchanged, as a new implementation of both levels.
+Its first implementation draws 127.76 mW, 6.9% below release 1.2's 137.24 mW, against a goal of
+123.5 mW (10% below), and it breaks flat skew, so release 2.0 is not signed off.
 
-- **Tile:** `mvpp_tile_eco1` gives SIGNOFF PASS in its whole run (29 checks, run eco1-tile) and
-  in its release run (30 checks, with the die-area goal met). Its [frozen] check passes: ports, pins, outline, clock tree, placement and
-  Metal5 and above unchanged from release 1.1. The ECO added 2 cells, moved and resized none,
-  and the router routed 260 nets again (254 besides the six that the ECO touches).
-- **Top:** `mvpp_eco1` gives SIGNOFF PASS in its whole run (31 checks, the kit's extra DRC
-  rules included, run eco1-top) and in its release run (32 checks), with both goals met: the die area and the
-  field time. Its [frozen] check passes with no change to release 1.1's
-  database (0 cells added or removed, 0 nets routed again).
-- **Test of the change:** the tile testbench case `reset_exchange` fails on release 1.1's RTL
-  (`make eco1-case-selftest`, west buffer row 0 taken in reset) and passes on the ECO's.
-- **Own checks:** all pass on the ECO databases and the patched RTL, each with a self-test
-  that fails on a bad input: floorplan and utilization (tile 51.92%, column 51.62%), straight
-  crossings, scan shift through all 12 chains with the chains of release 1.1, flat timing of both
-  levels (skew 0.650 ns slow, 0.336 ns fast; 22 of 22 link groups), the IR drop of both levels
-  together (0.184%), the four-state reset check, and the hand-off views held to each other.
-- **`make signoff` in one piece:** run rebuild-4 ran `make signoff SIGNOFF_ARGS="-j 12 --record"`
-  in a clean clone of commit 4376754 to its end with exit 0 in 4 hours 25 minutes, every step
-  passing ([runs/release/rebuild-4.rst](runs/release/rebuild-4.rst)). Its release 1.1 databases
-  equal rebuild-3's byte for byte, its ECO tile equals eco1-tile's, both levels gave SIGNOFF PASS
-  (29 and 31 checks, extra DRC rules included), and its recorded figures equal eco1-tile's and
-  eco1-top's.
+- **Breakdown:** [runs/power/breakdown.rst](runs/power/breakdown.rst) gives release 1.2's power by
+  group, unit and role at both levels, and its idle work, from a rebuild of 95581ff (runs
+  power-base-tile and power-base-top, 17.747 mW a tile and 137.24 mW in all, as recorded). The
+  clock trees (4.48 mW a tile, 17.3 mW at the top), the SRAMs (23.38 mW) and the SRAM wrappers'
+  registers clocked in every cycle (8.8 mW) are the largest items.
+- **Plan and goals:** [runs/power/plan.rst](runs/power/plan.rst) names the measures and their
+  expected savings. The goals stand in the sign-off configurations: `power_mw` at most 123.5 mW at
+  the top and 16.3 mW a tile.
+- **Measures in this tree:** a tile tree of sg13g2_buf_4 with the outline derived again from the
+  smaller cell area (679.68 x 801.36 um), a clock gate on each SRAM wrapper's read-data register,
+  and the loader's write data held still outside its stripe. ECO 1's change is part of the RTL.
+- **First implementation** ([runs/power/attempt-1.rst](runs/power/attempt-1.rst), commit 2535533
+  with `SKIP_INCREMENTAL_REPAIR` at the top): tile 16.386 mW (run power-tile-d, whole run, every
+  check but the goal passes); top 127.76 mW (run power-top-d, every check but DRC run, all pass but
+  the goal and the levels check that follows the tile's). Flat skew is 0.931 ns at the slow corner
+  against 0.7 ns, the scan output path misses flat setup by 0.080 ns, and the column's utilization
+  is 51.34%, below its band. The causes and the next steps are in the record.
+- **Tried and left:** clock gates on the falling-edge SRAM launch registers (their inverter put
+  the gated registers 0.5 ns late and the leaf balance added 3,550 delay buffers) and a top tree of
+  sg13g2_buf_4 (registers spread over 1.28 ns before the balance).
 
-The releases are named by their commits. Release 1.2 is the commit that carries this README.
-Its design files equal those of commit 4376754 apart from comments in the ECO configurations. Release 1.1 was built from the design files of commit 44d544d (run rebuild-3,
-[runs/release/rebuild-3.rst](runs/release/rebuild-3.rst)) and recorded at commit 5acd5a3;
-`make signoff-1.1` and `make release-1.1` still run its sign-off. Release 1.0 was built from
-commit a3c1694 (run rebuild-1.0, [runs/release/rebuild-1.0.rst](runs/release/rebuild-1.0.rst))
-and recorded at commit fb8e525.
+Release 1.2 is ECO 1 on release 1.1's routed databases ([runs/eco1/eco1.rst](runs/eco1/eco1.rst)):
+both levels give SIGNOFF PASS in their whole and release runs, and `make signoff` ran in one piece
+in 4 hours 25 minutes (run rebuild-4, [runs/release/rebuild-4.rst](runs/release/rebuild-4.rst)).
+It is rebuilt from a clean checkout of commit 95581ff with `make signoff`, which applies its ECO to
+release 1.1's databases. A clean checkout of it rebuilt both levels for the power breakdown, and
+the tile's whole run gave SIGNOFF PASS with release 1.2's figures (run power-base-tile). Release 1.1 was built from
+the design files of commit 44d544d (run rebuild-3) and recorded at commit 5acd5a3, and release 1.0
+from commit a3c1694 (run rebuild-1.0), recorded at commit fb8e525.
 
-The design is signed off at its targets by the release bars of `signoff`. What the release does
-not cover is listed under open items below.
+Release 1.2 is signed off at its targets by the release bars of `signoff`. What it does not cover is
+listed under open items below.
 
 RTL freeze is declared at commit 0066157. Every later RTL change gives its reason from a report, a
 review or a failing test in its commit message.
@@ -94,6 +89,26 @@ The top's database is release 1.1's (variant `trim`).
 | ECO 1: cells added, moved, resized; nets routed again | tile at most 2, 0, 0 and 300; top 0 and 0 | tile 2, 0, 0 and 260; top 0 and 0, [frozen] passing at both levels | eco1-tile and eco1-top |
 | Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (whole run, 29 checks; release, 30 checks); top: SIGNOFF PASS (whole run, 31 checks; release, 32 checks) | eco1-tile and eco1-top |
 
+Release 2.0's first implementation gives the figures below (tile run power-tile-d, top run
+power-top-d and the own checks on their databases, commit 2535533 with `SKIP_INCREMENTAL_REPAIR` at
+the top). A target that it misses is marked as missed.
+
+| Target | Specification | Result | Run, commit |
+|---|---|---|---|
+| Power, workload, typical corner | top at most 123.5 mW, tile at most 16.3 mW (goals) | missed: top 127.76 mW, tile 16.386 mW | power-top-d and power-tile-d, 2535533 |
+| Field time, fields back to back | at most 236,000 cycles | 218,241 cycles | power-top-d, 2535533 |
+| Setup, slow corner | 0 ns | tile +0.0065 ns; top +0.186 ns; flat missed, -0.080 ns at `scan_out[11]` | power-tile-d and power-top-d |
+| Hold, fast corner | 0 ns | tile +0.028 ns; top +0.102 ns; flat +0.058 ns | power-tile-d and power-top-d |
+| Clock skew, all core flops | at most 0.7 ns | missed: 0.931 ns slow; 0.439 ns fast, flat | power-top-d, 2535533 |
+| Link hold | 0 ns | 22 of 22 pass, least 0.144 ns | power-top-d, 2535533 |
+| Utilization | 51.5% to 52.5% | tile 52.27%; column missed, 51.34% | power-tile-d and power-top-d |
+| Die area | tile at most 557,000 um2, top at most 8,385,000 um2 | tile 544,668 um2 (679.68 x 801.36 um); top 8,285,257 um2 | power-tile-d and power-top-d |
+| Static IR drop | 3% in total | 0.147% | power-top-d, 2535533 |
+| Scan shift, every chain | all | 12 of 12 chains | power-top-d, 2535533 |
+| Coverage and mutants | 90%, 26 of 30 and 14 of 20 | pass at both levels | power-tile-d and power-top-d |
+| DRC | clean | tile clean; top not run | power-tile-d |
+| Sign-off | SIGNOFF PASS | tile FAIL (goal only); top FAIL (goal and levels), DRC not run | power-tile-d and power-top-d |
+
 SRAM timing uses the kit's Liberty views at the slow and fast corners. The top is timed in sign-off
 with the tile's Liberty views, each written in a session that holds its corner alone. Flat timing
 reads the final top database and the tile's netlist, each with its sign-off parasitics.
@@ -106,17 +121,17 @@ which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | Model unit tests, generated-case check, the EVALUATORS = 1 bench, `signoff run --only lock,design,bench` on both levels, the four-state reset check with its self-test, and the mutant and coverage runs, each for release 1.1's RTL and for ECO 1's patched copy, and the ECO's test case on release 1.1's RTL (the test command) |
+| `make test` | Model unit tests, generated-case check, the EVALUATORS = 1 bench, `signoff run --only lock,design,bench` on both levels, the four-state reset check with its self-test, and the mutant and coverage runs (the test command) |
 | `make mutants` | Mutant and coverage runs of `signoff` on both levels |
 | `make tile-place`, `make top-place` | Implementation of each level up to placement (`tile-final` reaches GDS; `top-cts`, `top-route`, `top-finish` follow) |
 | `make top-eco-parasitics top-eco` | Sign-off extraction of the routed top and the full ECO round on it (variant `eco`) |
 | `make top-pins-parasitics top-pins` | Sign-off extraction of the ECO database and the electrical ECO round on it (variant `pins`) |
 | `make top-trim-parasitics top-trim` | The electrical round again on the `pins` database (variant `trim`, the top's final database and GDS) |
-| `make eco1-tile-build`, `make eco1-top-gds` | ECO 1: the patched tree, its synthesis, the netlist patch, the layout ECO on release 1.1's routed tile and its timing views; the top's GDS merged again with the ECO tile |
-| `make views`, `make views-check` | Hand-off views of release 1.2's levels in `build/views`, and the check that holds them to each other (with `views-check-selftest`); `make views-1.1 views-check-1.1` gives release 1.1's in `build/views-1.1` |
+| `make views`, `make views-check` | Hand-off views of both levels in `build/views`, and the check that holds them to each other (with `views-check-selftest`) |
 | `make scan-shift-top`, `make flat-timing`, `make top-crossings`, `make top-check-floorplan`, `make tile-check-floorplan`, `make ir-sum` | The project's own checks, each with a self-test target (`-selftest`, and `tile-util-selftest`, `top-util-selftest` for the utilization band) that shows it failing on a bad input |
-| `make signoff` | Rebuilds release 1.1's databases from a clean checkout, applies ECO 1, and runs the whole `signoff` on both ECO configurations (`SIGNOFF_ARGS="-j 12 --record"` records the figures), the own checks and the views; 4 hours 25 minutes in run rebuild-4, nearly three of them in the top's whole run with the extra DRC rules |
-| `make release` | `signoff run --release` on both levels of release 1.2, after a recorded run (`make release-1.1` for release 1.1) |
+| `make signoff` | Builds both levels from a clean checkout and runs the whole `signoff` on both (`SIGNOFF_ARGS="-j 12 --record"` records the figures), the own checks and the views. Release 1.2's took 4 hours 25 minutes (run rebuild-4), nearly three of them in the top's whole run with the extra DRC rules |
+| `make release` | `signoff run --release` on both levels, after a recorded run |
+| `scripts/power_breakdown.py RUN --level tile\|top` | Power of a sign-off run by unit and role, and its registers by clock activity |
 
 The build folder `build/` is a link to a folder outside the checkout and is never committed.
 
@@ -130,7 +145,10 @@ The build folder `build/` is a link to a folder outside the checkout and is neve
 
 ## Open items
 
-`signoff/pending` is empty. The items below are weaknesses that no check fails on.
+`signoff/pending` lists what release 2.0's first implementation fails: both power goals, the top's
+levels check, flat skew and flat setup, the column's utilization band, and `make signoff` in one
+piece. The record [runs/power/attempt-1.rst](runs/power/attempt-1.rst) gives each cause. The items
+below are weaknesses of release 1.2 that no check fails on.
 
 - ECO 1 did not route only what it changed. Besides its six nets the router routed 254 others
   again, 82 of them clock nets, and three ways of holding the other nets failed or crashed the
