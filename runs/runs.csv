@@ -105,3 +105,4 @@ power-top-a,mvpp,cts,,,,,,,,uncommitted,power/plan.rst
 power-top-tree-b4,mvpp,cts,,,,,,,,uncommitted,power/plan.rst
 power-tile-d,mvpp_tile,signoff,0.0065,0,0.028,0,0,278028,14182,2535533,power/attempt-1.rst
 power-top-d,mvpp,signoff-nodrc,0.186,0,0.102,0,,397460,12532,2535533,power/attempt-1.rst
+power-tile-bal,mvpp_tile,grt,-0.492,,,,,,,uncommitted,power/attempt-1.rst

@@ -137,5 +137,18 @@ clocked in every cycle with an output that seldom changes (1.2 mW), and
 the cell sizing that the flow's recovery would give with a script of the
 project's own.
 
+A first balance step for the tile was tried at global route on run
+power-tile-d's placement (run power-tile-bal, not in the flow): sg13g2_buf_4
+stages ahead of each gate, and ahead of the ungated registers' subtree,
+that came more than 0.06 ns ahead of the tile's mean on placement
+parasitics. It added 14 buffers and narrowed the tile's spread at global
+route from 1.838 to 2.507 ns to 1.934 to 2.508 ns at the slow corner (0.67
+to 0.57 ns), with setup at -0.492 ns there. Three window groups stayed
+0.15 to 0.17 ns early, because global route moved them from the placement
+estimate, and the evaluators' useful-skew group reaches 0.38 ns behind the
+mean. That alone does not bring flat skew under 0.7 ns; the balance must
+work on global-route parasitics, the useful skew must be set to a target
+rather than a count of stages, and the top must meet the tiles' mean.
+
 Layout pictures: ``runs/power/tile-2.0.png`` (routed tile, cells by unit)
 and ``runs/power/top-2.0.png`` (routed top).
