@@ -159,6 +159,8 @@ Four-state reset check          no unknown output after reset       pass
 Tile floorplan and scan shift   pass                                pass
 Tile release run                SIGNOFF PASS, 29 checks (run        pass
                                 power-tile-e-release)
+Top release run                 SIGNOFF PASS, 31 checks (run        pass
+                                power-top-e-release)
 Column utilization              51.72%                              pass
 Crossings, channels             1,656 straight on Metal3, 10.08 um  pass
 Top scan shift                  12 of 12 chains                     pass
@@ -170,8 +172,13 @@ Views of both levels            VIEWS CHECK PASS, self-tests fail   pass
 The top's whole sign-off run (``make signoff-top-run`` with ``--record``)
 gives SIGNOFF PASS with 30 checks, both goals and the levels check
 included: setup +0.164 ns slow, hold +0.077 ns fast, DRC clean with the
-kit's extra rules (9,299 s), LVS clean. The top's release run and ``make
-signoff`` in one piece have not been run.
+kit's extra rules (9,299 s), LVS clean. The top's release run (run power-top-e-release, ``signoff run
+signoff/mvpp.toml --release`` on run power-top-e's database) gives SIGNOFF
+PASS with 31 checks in 1,012 s: its figures equal those that the whole run
+recorded in ``runs/signoff.csv``, the levels check reads the tile's release
+run, and its DRC runs the kit's main rules only, since sign-off leaves the
+extra rules out of a release of over 10,000 cells. ``make signoff`` in one
+piece had not been run when this record was written.
 
 5 Left open
 -----------
@@ -208,6 +215,8 @@ power-tile-e       ``make tile-final``, ``make signoff-tile-run``, commit
                    ba18ba6
 power-tile-e-      ``signoff run signoff/mvpp_tile.toml --release`` on run
 release            power-tile-e's database
+power-top-e-       ``signoff run signoff/mvpp.toml --release`` on run
+release            power-top-e's database (commit d851209)
 power-top-e1       ``make signoff-top-build`` at ba18ba6, ECO line counts
                    6, 4, 4 and 4; stopped after the first round
 power-top-e2       as e1, lines levelled on the view; stopped after the

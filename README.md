@@ -20,8 +20,8 @@ Its second implementation draws **122.997 mW**, 10.4% below release 1.2's 137.24
 goal of 123.5 mW; each tile draws 16.171 mW against its goal of 16.3 mW. Flat skew is back under
 its limit (0.677 ns against 0.7 ns). The tile gives SIGNOFF PASS in its whole run (28 checks)
 and its release run (29 checks), and the top SIGNOFF PASS in its whole run (30 checks, DRC
-included). The top's release run and `make signoff` in one piece at release 2.0 have not been
-run, so release 1.2 stays the signed-off release until they are.
+included) and its release run (31 checks, run power-top-e-release). `make signoff` in one piece
+at release 2.0 has not been run, so release 1.2 stays the signed-off release until it is.
 
 - **Breakdown:** [runs/power/breakdown.rst](runs/power/breakdown.rst) gives release 1.2's power by
   group, unit and role at both levels, and its idle work, from a rebuild of 95581ff (runs
@@ -111,7 +111,7 @@ records it; own checks on their databases). The first implementation's figures a
 | Scan shift, every chain | all | 12 of 12 chains | power-top-e |
 | Coverage and mutants | 90%, 26 of 30 and 14 of 20 | pass at both levels | power-tile-e and power-top-e |
 | DRC and LVS | clean | tile clean; top clean, main and extra rules (9,299 s), LVS clean | power-tile-e and power-top-e |
-| Sign-off | SIGNOFF PASS | tile SIGNOFF PASS (whole run, 28 checks; release run, 29 checks); top SIGNOFF PASS (whole run, 30 checks, both goals met); release run not run | power-tile-e and power-top-e |
+| Sign-off | SIGNOFF PASS | tile SIGNOFF PASS (whole run, 28 checks; release run, 29 checks); top SIGNOFF PASS (whole run, 30 checks, both goals met; release run, 31 checks) | power-tile-e, power-top-e and power-top-e-release (d851209) |
 
 SRAM timing uses the kit's Liberty views at the slow and fast corners. The top is timed in sign-off
 with the tile's Liberty views, each written in a session that holds its corner alone. Flat timing
