@@ -11,8 +11,9 @@ They stand in the table from its first issue, with fixes that the same issue of 
 and the interface already state, and section 2 gives the evidence for each. Finding 16 is an
 erratum of release 1.1, fixed by ECO 1 in release 1.2, and section 3 gives its evidence. ECO 1
 adds two gates to the tile and changes no unit, link or budget of the plan. Findings 17 and 18
-come from the workload power of release 1.2 (``runs/power/breakdown.rst``) and are fixed in
-release 2.0, and section 4 gives what has been run for them. A later change of the architecture is
+come from the workload power of release 1.2 (``runs/power/breakdown.rst``), and findings 19 and 20
+from release 2.0's first implementation. All four are fixed in release 2.0, and section 4 gives
+what has been run for them. A later change of the architecture is
 reviewed as the plan was.
 
 1. Findings
@@ -20,7 +21,7 @@ reviewed as the plan was.
 
 Serious findings gave wrong results or missed a target. Moderate ones failed in a corner case, a
 build variant or a budget. Minor ones were a fault of the text alone (finding 10) or cost power
-while every target was met (findings 17 and 18). Testbench runs are named by their ``+test``
+while every target was met (findings 17 to 19). Testbench runs are named by their ``+test``
 argument. The result column gives the outcome of the covering test or run.
 
 The findings are listed below.
@@ -137,38 +138,40 @@ The findings are listed below.
 |     | reaches every tile and clears the exchange   |          |                                          |                              |             |
 |     | registers.                                   |          |                                          |                              |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
-| 17  | Workload run of release 1.2 (run             | Minor    | Release 2.0. The read-data register of   | Testbench, all eight runs    | open until  |
-|     | power-base-top). The 1,128 registers of the  |          | each SRAM wrapper is clocked through     | (unchanged, passing on the   | the release |
-|     | candidate bank wrappers drew 6.2 mW, clocked |          | mvpp_clock_gate, enabled by              | new RTL with field_cycles    | 2.0 runs    |
+| 17  | Workload run of release 1.2 (run             | Minor    | Release 2.0. The read-data register of   | Testbench, all eight runs    | passed on   |
+|     | power-base-top). The 1,128 registers of the  |          | each SRAM wrapper is clocked through     | (unchanged, passing on the   | release 2.0 |
+|     | candidate bank wrappers drew 6.2 mW, clocked |          | mvpp_clock_gate, enabled by              | new RTL with field_cycles    |             |
 |     | in every cycle although a bank is read in    |          | read_pending, with scan_en as its test   | 218,241 as before), the      |             |
 |     | 47.7% of cycles. The launch data registers   |          | enable. Each feeder passes the loader's  | four-state reset check (make |             |
 |     | took the loader's write data on every        |          | write data to its banks only while the   | xcheck, passing), the        |             |
 |     | falling edge, and the macros' data pins drew |          | loader fills its stripe.                 | coverage and mutant checks,  |             |
 |     | 1.19 mW following them.                      |          |                                          | and the scan shift check     |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
-| 18  | Workload run of release 1.2 (run             | Minor    | Release 2.0. The tile's tree is built of | Flat timing check (skew      | open until  |
-|     | power-base-tile). The tile's clock tree of   |          | sg13g2_buf_4, and the tile's outline is  | across all core registers    | the release |
-|     | sg13g2_buf_8 drew 4.48 mW of the tile's      |          | derived again from the smaller cell      | and link hold, make          | 2.0 runs    |
+| 18  | Workload run of release 1.2 (run             | Minor    | Release 2.0. The tile's tree is built of | Flat timing check (skew      | passed on   |
+|     | power-base-tile). The tile's clock tree of   |          | sg13g2_buf_4, and the tile's outline is  | across all core registers    | release 2.0 |
+|     | sg13g2_buf_8 drew 4.48 mW of the tile's      |          | derived again from the smaller cell      | and link hold, make          |             |
 |     | 17.75 mW, the largest item that the          |          | area.                                    | flat-timing), and the tile's |             |
 |     | implementation sets in the tile.             |          |                                          | sign-off timing              |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
-| 19  | Workload run of release 2.0's first          | Minor    | Release 2.0. The write data register is  | Testbench, all eight runs;   | open until  |
-|     | implementation (run power-top-d). Each       |          | clocked through mvpp_clock_gate, enabled | the four-state reset check   | the release |
-|     | feeder's 40 vector write data registers and  |          | by do_write, and the loader's field and  | (make xcheck); the coverage  | 2.0 runs    |
+| 19  | Workload run of release 2.0's first          | Minor    | Release 2.0. The write data register is  | Testbench, all eight runs;   | passed on   |
+|     | implementation (run power-top-d). Each       |          | clocked through mvpp_clock_gate, enabled | the four-state reset check   | release 2.0 |
+|     | feeder's 40 vector write data registers and  |          | by do_write, and the loader's field and  | (make xcheck); the coverage  |             |
 |     | the loader's 78 field and bank settings      |          | bank copies through gates enabled by     | and mutant checks; the scan  |             |
 |     | registers were clocked in every cycle,       |          | field_started and by band_written for    | shift check                  |             |
 |     | although a vector memory is written in 23%   |          | their bank, each with scan_en as its     |                              |             |
 |     | of cycles and the settings load once a band. |          | test enable.                             |                              |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
-| 20  | Flat timing of release 2.0's first           | Serious  | Release 2.0. Both trees balance the      | Flat timing check (skew      | open until  |
-|     | implementation (run power-top-d). The skew   |          | registers behind each gate to a target   | across all core registers,   | the release |
-|     | across all core registers was 0.931 ns at    |          | (flow/common/group_balance.tcl), on      | make flat-timing), and both  | 2.0 runs    |
+| 20  | Flat timing of release 2.0's first           | Serious  | Release 2.0. Both trees balance the      | Flat timing check (skew      | passed on   |
+|     | implementation (run power-top-d). The skew   |          | registers behind each gate to a target   | across all core registers,   | release 2.0 |
+|     | across all core registers was 0.931 ns at    |          | (flow/common/group_balance.tcl), on      | make flat-timing), and both  |             |
 |     | the slow corner against 0.7 ns: the tile's   |          | placement and again on a global route of | levels' sign-off timing      |             |
 |     | gated groups spread over 0.636 ns, and gates |          | the tree. The tile's useful-skew groups  |                              |             |
 |     | on the top's macro tree came up to 0.7 ns    |          | end with its latest plain group. The     |                              |             |
 |     | apart once routed.                           |          | top's root delay is set for the least    |                              |             |
 |     |                                              |          | flat skew against the tile view's range, |                              |             |
-|     |                                              |          | again in the first ECO round.            |                              |             |
+|     |                                              |          | again in each ECO round, which also      |                              |             |
+|     |                                              |          | levels the tile clock lines on           |                              |             |
+|     |                                              |          | sign-off's extraction.                   |                              |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
 
 The testbench results come from commit c6979dd, where all eight runs pass on the RTL with
@@ -268,17 +271,34 @@ requires it to fail on an edge buffer entry. On the RTL of release 1.2, which is
 ECO 1's RTL patch, the run passes. Release 2.0 carries the change in its RTL and the run in its tile
 testbench.
 
-4. Findings 17 and 18
-=====================
+4. Findings 17 to 20
+====================
 
 The fixes of findings 17 and 18 change the three SRAM wrappers, their connections in the top, the
-feeder's write data, and the tile's tree buffer, its ungated leaves and its outline. The top's testbench and the model are
-unchanged. On the RTL of release 2.0 all eight testbench runs pass with
-``FIGURE field_cycles 218241``, as on release 1.2, and ``tests/evaluators1.sh`` passes with 206,899
-cycles a field. The four-state reset check (``make xcheck``) finds no unknown control output after
-reset. On the first implementation (runs power-tile-d and power-top-d, ``runs/power/attempt-1.rst``)
-the coverage and mutant checks pass at both levels, the scan shift check passes for all 12 chains,
-and the workload power is 127.76 mW against release 1.2's 137.24 mW. Flat timing fails there: the
-skew is 0.931 ns at the slow corner, because the tile's tree of sg13g2_buf_4 spreads its gated
-groups over 0.64 ns, and the scan output path misses setup by 0.080 ns. Both findings stay open
-until release 2.0's runs pass.
+feeder's write data, and the tile's tree buffer, its ungated leaves and its outline. Release 2.0's
+first implementation (runs power-tile-d and power-top-d, ``runs/power/attempt-1.rst``) drew
+127.76 mW against release 1.2's 137.24 mW, and gave findings 19 and 20: registers still clocked in
+every cycle for a load once a band, and a flat skew of 0.931 ns at the slow corner, because the
+tile's tree of sg13g2_buf_4 spread its gated groups over 0.64 ns and gates on the top's macro tree
+came up to 0.7 ns apart once routed. Their fixes add three clock gates in the feeders and the
+loader, and the balance of gated groups in both trees and the ECO rounds
+(``runs/power/attempt-2.rst``, sections 1 and 3).
+
+The top's testbench and the model are unchanged. On the RTL of release 2.0 all eight testbench
+runs pass with ``FIGURE field_cycles 218241``, as on release 1.2, in the bench check of every
+whole run of the top. The four-state reset check (``make xcheck``) finds no unknown control output
+after reset. On the second implementation (runs power-tile-e and power-top-e, commit ba18ba6 with
+the ECO script of commit 33a32d2):
+
+- the workload power is 122.997 mW, 10.4% below release 1.2, and each tile's 16.171 mW;
+- flat timing of both levels gives a skew of 0.677 ns at the slow corner and 0.432 ns at the fast
+  corner across all core registers, setup +0.032 ns, hold +0.077 ns, and all 22 link groups
+  holding at the fast corner with at least 0.093 ns;
+- the coverage and mutant checks pass at both levels, and the scan shift check passes for all 12
+  chains, the new gates opened by ``scan_en``;
+- both levels give SIGNOFF PASS in their whole runs (tile 28 checks, top 30 with DRC and the kit's
+  extra rules) and their release runs (runs power-tile-e-release and power-top-e-release).
+
+``make signoff`` from a clean checkout of commit d851209 rebuilt both databases byte for byte and
+repeated every figure above, with SIGNOFF PASS at both levels and every own check passing (run
+rebuild-5, ``runs/release/rebuild-5.rst``). Findings 17 to 20 are therefore closed on release 2.0.

@@ -118,3 +118,6 @@ power-top-e2,mvpp,eco,,,,,,,,uncommitted,power/attempt-2.rst
 power-top-e,mvpp,signoff,0.164,0,0.077,0,0,385823,12015,ba18ba6,power/attempt-2.rst
 power-tile-e-release,mvpp_tile,release,0.006277,0,0.0298,0,0,276955,14182,ba18ba6,power/attempt-2.rst
 power-top-e-release,mvpp,release,0.164,0,0.077,0,0,385823,12015,d851209,power/attempt-2.rst
+power-base-top-whole,mvpp,signoff,0.263,0,0.095,0,0,408013,14862,95581ff,release/rebuild-5.rst
+rebuild-5,mvpp_tile,signoff,0.006277,0,0.0298,0,0,276955,14182,d851209,release/rebuild-5.rst
+rebuild-5,mvpp,signoff,0.164,0,0.077,0,0,385823,12015,d851209,release/rebuild-5.rst

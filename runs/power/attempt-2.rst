@@ -178,7 +178,9 @@ PASS with 31 checks in 1,012 s: its figures equal those that the whole run
 recorded in ``runs/signoff.csv``, the levels check reads the tile's release
 run, and its DRC runs the kit's main rules only, since sign-off leaves the
 extra rules out of a release of over 10,000 cells. ``make signoff`` in one
-piece had not been run when this record was written.
+piece had not been run when this record was written; it ran later with
+exit 0 and rebuilt both databases byte for byte (run rebuild-5,
+``runs/release/rebuild-5.rst``).
 
 5 Left open
 -----------

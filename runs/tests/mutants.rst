@@ -338,11 +338,38 @@ sign-off ran on each survivor before are no longer needed. Runs ``after1``
 and ``after`` had the same testbench with a script of 264 results, two
 fewer than in ``final``.
 
-7 Not checked
+7 Release 2.0
 -------------
 
-- The equivalence of the top's six survivors rests on the reasons above and on
-  the port sequences of the eight runs, not on a completed proof.
+Release 2.0 changes the RTL (clock gates in the SRAM wrappers, the feeders
+and the loader), so sign-off draws other mutants from it with the same seed.
+The table gives the survivors of runs power-tile-e and power-top-e (whole
+runs) and of their release runs, against those of sections 1 and 2.
+
+======================  ===========================  ========================================
+Level and run           Survivors at release 2.0     Same change at release 1.2
+======================  ===========================  ========================================
+Tile, whole run         none (30 of 30, 20 of 20)    --
+Tile, release run       5, 17, 30, 105 (27 of 30,    5, 18, 30, 104 (section 1)
+(top's testbench only)  19 of 20)
+Top, whole and release  17, 29, 90, 95, 107          17, 30, 90, 95, 107 (section 2)
+runs                    (28 of 30, 17 of 20)
+======================  ===========================  ========================================
+
+Each survivor at release 2.0 makes the same change as the release 1.2
+mutant beside it, so the reasons of sections 1 and 2 stand. Release 1.2's
+mutant 109 (``u_vector1``'s ``read_data`` loading in every cycle) is not
+drawn at release 2.0, where that register is clocked through a gate; mutant
+109 of release 2.0 changes ``lane_window`` in tile 3's window and is
+caught by run ``core_reset``. The top's testbench is locked, so no new
+top-level test was written for these survivors.
+
+8 Not checked
+-------------
+
+- The equivalence of the top's survivors (six at release 1.2, five at
+  release 2.0) rests on the reasons above and on the port sequences of the
+  eight runs, not on a completed proof.
 - The tile's testbench counts in the coverage and mutant checks but not at a
   release, nor in ``tests/evaluators1.sh``, which runs only the runs of
   ``design.json``. It passed on an EVALUATORS = 1 copy of the RTL by hand.
