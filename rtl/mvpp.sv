@@ -137,6 +137,7 @@ module mvpp
     .clock            (clk),
     .reset_n          (core_reset_n),
     .scan_enable      (scan_en),
+    .scan_mode        (scan_mode),
     .cand_tdata       (cand_tdata),
     .cand_tvalid      (cand_tvalid),
     .cand_tready      (cand_tready),
@@ -208,6 +209,7 @@ module mvpp
   mvpp_sequencer u_sequencer (
     .clock               (clk),
     .reset_n             (core_reset_n),
+    .scan_mode           (scan_mode),
     .bank_full           (bank_full),
     .bank_release        (bank_release),
     .bank_band           (bank_band),
@@ -300,6 +302,7 @@ module mvpp
       .clock                  (clk),
       .reset_n                (core_reset_n),
       .scan_enable            (scan_en),
+      .scan_mode              (scan_mode),
       .band_start             (band_start),
       .band_bank              (band_bank),
       .band_half              (band_half),
@@ -538,6 +541,7 @@ module mvpp
     .clock            (clk),
     .reset_n          (core_reset_n),
     .scan_enable      (scan_en),
+    .scan_mode        (scan_mode),
     .band_done        (band_done),
     .band_half        (band_half),
     .band_top         (band_top),
@@ -692,9 +696,11 @@ module mvpp
     assign west_link_valid[k] = link_westward[k][EXCHANGE_W-1];
   end
 
+  // The bound holds in functional operation; in test mode the check is held
+  // in reset.
   mvpp_latency_check u_latency_check (
     .clock           (clk),
-    .reset_n         (core_reset_n),
+    .reset_n         (core_reset_n & ~scan_mode),
     .mark_first      (mark_first),
     .mark_last       (mark_last),
     .east_link_valid (east_link_valid),

@@ -9,6 +9,7 @@ module mvpp_loader
   input  logic                   clock,
   input  logic                   reset_n,
   input  logic                   scan_enable,
+  input  logic                   scan_mode,     // test mode: functional checks held off
 
   // Candidate stream
   input  logic [WORD_W-1:0]      cand_tdata,
@@ -226,9 +227,9 @@ module mvpp_loader
       bank_full    <= '0;
       cand_tready  <= 1'b0;
     end else begin
-      assert ((bank_release & ~bank_full) == '0)
+      assert (scan_mode || (bank_release & ~bank_full) == '0)
         else $error("mvpp_loader: release of a bank that is not full");
-      assert (!(write_valid && bank_full[write_bank]))
+      assert (scan_mode || !(write_valid && bank_full[write_bank]))
         else $error("mvpp_loader: write into a full bank");
 
       fill_bank    <= fill_bank_next;

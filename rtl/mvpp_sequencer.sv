@@ -8,6 +8,7 @@ module mvpp_sequencer
 (
   input  logic                        clock,
   input  logic                        reset_n,
+  input  logic                        scan_mode,     // test mode: functional checks held off
 
   // Candidate banks
   input  logic [1:0]                  bank_full,
@@ -556,7 +557,7 @@ module mvpp_sequencer
   assign window_next = advance && decode_read_window;
 
   always_ff @(posedge clock) begin
-    if (reset_n && read_window) begin
+    if (reset_n && !scan_mode && read_window) begin
       assert (!table_cycle[0]) else $error("window read on an odd table cycle");
     end
   end

@@ -9,6 +9,7 @@ module mvpp_streamer
   input  logic                          clock,
   input  logic                          reset_n,
   input  logic                          scan_enable,
+  input  logic                          scan_mode,     // test mode: functional checks held off
 
   // Finished bands
   input  logic                          band_done,
@@ -113,7 +114,7 @@ module mvpp_streamer
   assign unsent_bands = {1'b0, queue_valid[0]} + {1'b0, queue_valid[1]};
 
   always_ff @(posedge clock) begin
-    if (reset_n && band_done) begin
+    if (reset_n && !scan_mode && band_done) begin
       assert (!queue_valid[1] || (issue && last_read)) else $error("third finished band while two are unsent");
     end
   end
@@ -223,7 +224,7 @@ module mvpp_streamer
   assign busy       = queue_valid[0] || tag[0].valid || tag[1].valid || tag[2].valid || tag[3].valid || fifo_valid[0];
 
   always_ff @(posedge clock) begin
-    if (reset_n && push) begin
+    if (reset_n && !scan_mode && push) begin
       assert (!shifted_valid[FIFO_DEPTH-1]) else $error("vector stream FIFO overrun");
     end
   end

@@ -148,7 +148,7 @@ module mvpp_tile
         busy_q  <= 1'b0;
         phase_q <= 2'd0;
       end else begin
-        if (reset_seen)
+        if (reset_seen && !west_scan_mode)
           assert (!(word_first && busy_q))
             else $error("block word 0 within four cycles of the previous block");
         if (word_first) begin
@@ -197,7 +197,7 @@ module mvpp_tile
       word_first_q <= 1'b0;
     end else begin
       word_first_q <= word_first;
-      if (reset_seen)
+      if (reset_seen && !west_scan_mode)
         assert (word_first_q == (lane.word_valid && lane.word_second))
           else $error("block word 1 not in the cycle after word 0");
     end
@@ -231,6 +231,7 @@ module mvpp_tile
     .clock              (clock),
     .reset_n            (reset_n),
     .test_enable        (west_scan_enable),
+    .scan_mode          (west_scan_mode),
     .issue_index        (issue_index),
     .issue_row          (lane.word_row),
     .issue_column_first (lane.column_first),

@@ -9,6 +9,7 @@ module mvpp_tile_select
   input  logic                               clock,
   input  logic                               reset_n,
   input  logic                               test_enable,
+  input  logic                               scan_mode,     // test mode: functional checks held off
 
   // Candidate issue
   input  logic [1:0]                         issue_index,
@@ -182,7 +183,7 @@ module mvpp_tile_select
       return_valid_q <= winner_valid;
       west_valid_q   <= west_winner_valid;
       east_valid_q   <= east_winner_valid;
-      if (reset_seen)
+      if (reset_seen && !scan_mode)
         assert (score_valid == {EVALUATORS{score_valid[0]}})
           else $error("evaluators out of step");
     end

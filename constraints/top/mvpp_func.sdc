@@ -90,9 +90,12 @@ source [file join [file dirname [info script]] mvpp_ports.sdc]
 # Scan ports, clk
 # ----------------------------------------------------------------------------
 
-# The scan ports carry no data in this mode but stay timed. They get
-# 2.5 ns each way, as the tiles' scan ports do, because chain 3 starts on a
-# falling-edge register and chains 10 and 11 pass three tile feedthroughs.
+# scan_en and scan_mode are constants in this mode (set above), so their
+# input delays time nothing here. The flow's own SDC leaves both free and
+# ends their paths with a false path. scan_in carries no data but stays
+# timed, with 2.5 ns each way as at the tiles' scan ports, because chain 3
+# starts on a falling-edge register and chains 10 and 11 pass three tile
+# feedthroughs.
 set core [at_mean_arrival clk]
 set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
 
