@@ -41,7 +41,7 @@ mutants:
 	$(SIGNOFF) run $(TILE_CONFIG) --only coverage,mutants -j $(MUTANT_CORES) --out $(BUILD)/signoff/mutants_tile
 	$(SIGNOFF) run $(TOP_CONFIG) --only coverage,mutants -j $(MUTANT_CORES) --out $(BUILD)/signoff/mutants_top
 
-test: model bench xcheck xcheck-selftest mutants
+test: model bench xcheck xcheck-selftest shift-entry shift-entry-selftest mutants
 
 # ----------------------------------------------------------------------------
 # Flow checks run in CI: the tile through global placement with its
