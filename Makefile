@@ -80,7 +80,8 @@ OWN_CHECKS_LAYOUT = xcheck xcheck-selftest scan-shift scan-shift-selftest scan-s
                     tile-check-floorplan check-floorplan-selftest tile-util-selftest \
                     top-check-floorplan top-check-floorplan-selftest top-util-selftest \
                     top-crossings top-crossings-selftest
-OWN_CHECKS_SIGNOFF = flat-timing flat-timing-selftest ir-sum ir-sum-selftest
+OWN_CHECKS_SIGNOFF = flat-timing flat-timing-selftest ir-sum ir-sum-selftest \
+                     scan-enable-timing scan-enable-timing-selftest
 
 .PHONY: signoff-tile-run signoff-top-run signoff-top-build signoff-beside-top
 

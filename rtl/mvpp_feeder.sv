@@ -152,8 +152,8 @@ module mvpp_feeder
 
   always_ff @(posedge clock) begin
     for (int b = 0; b < 2; b++) begin
-      if (reset_n && !scan_mode)
-        assert (!(load_hit[b] && bank_read_request[b]))
+      if (reset_n)
+        assert (scan_mode || !(load_hit[b] && bank_read_request[b]))
           else $error("stripe %0d: loader write meets a read of bank %0d", STRIPE, b);
     end
   end
@@ -260,16 +260,16 @@ module mvpp_feeder
   assign writes_done = return_sweep == band_sweeps && !pair_valid && !entry_alone && !boundary_write_pending;
 
   always_ff @(posedge clock) begin
-    if (reset_n && !scan_mode && result.valid && result.row[0]) begin
-      assert (!pair_valid || (do_write && !entry_alone))
+    if (reset_n && result.valid && result.row[0]) begin
+      assert (scan_mode || !pair_valid || (do_write && !entry_alone))
         else $error("stripe %0d: vector pair overwritten before its write", STRIPE);
     end
-    if (reset_n && !scan_mode && result.valid && !result.row[0]) begin
-      assert (!entry_alone || do_write)
+    if (reset_n && result.valid && !result.row[0]) begin
+      assert (scan_mode || !entry_alone || do_write)
         else $error("stripe %0d: single row overwritten before its write", STRIPE);
     end
-    if (reset_n && !scan_mode && store_boundary) begin
-      assert (!boundary_write_pending || boundary_write_grant)
+    if (reset_n && store_boundary) begin
+      assert (scan_mode || !boundary_write_pending || boundary_write_grant)
         else $error("stripe %0d: boundary write overrun", STRIPE);
     end
   end
@@ -283,8 +283,8 @@ module mvpp_feeder
   assign do_stream = stream_request && !read_window && !do_write;
 
   always_ff @(posedge clock) begin
-    if (reset_n && !scan_mode && stream_request) begin
-      assert (!read_window && !do_write) else $error("stripe %0d: streamer read meets a window read or write", STRIPE);
+    if (reset_n && stream_request) begin
+      assert (scan_mode || (!read_window && !do_write)) else $error("stripe %0d: streamer read meets a window read or write", STRIPE);
     end
   end
 
@@ -430,14 +430,14 @@ module mvpp_feeder
   assign boundary_ready = fifo_count == 3'(FIFO_DEPTH);
 
   always_ff @(posedge clock) begin
-    if (reset_n && !scan_mode && fifo_pop) begin
-      assert (fifo_count != 3'd0) else $error("stripe %0d: row -1 entry missing at its lane cycle", STRIPE);
+    if (reset_n && fifo_pop) begin
+      assert (scan_mode || fifo_count != 3'd0) else $error("stripe %0d: row -1 entry missing at its lane cycle", STRIPE);
     end
-    if (reset_n && !scan_mode && boundary_read_valid) begin
-      assert (fifo_count != 3'(FIFO_DEPTH)) else $error("stripe %0d: row -1 queue overrun", STRIPE);
+    if (reset_n && boundary_read_valid) begin
+      assert (scan_mode || fifo_count != 3'(FIFO_DEPTH)) else $error("stripe %0d: row -1 queue overrun", STRIPE);
     end
-    if (reset_n && !scan_mode && band_start) begin
-      assert (fifo_count == 3'd0 && !boundary_read_pending) else $error("stripe %0d: row -1 queue not empty at band start", STRIPE);
+    if (reset_n && band_start) begin
+      assert (scan_mode || (fifo_count == 3'd0 && !boundary_read_pending)) else $error("stripe %0d: row -1 queue not empty at band start", STRIPE);
     end
   end
 

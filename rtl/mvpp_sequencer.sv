@@ -557,8 +557,8 @@ module mvpp_sequencer
   assign window_next = advance && decode_read_window;
 
   always_ff @(posedge clock) begin
-    if (reset_n && !scan_mode && read_window) begin
-      assert (!table_cycle[0]) else $error("window read on an odd table cycle");
+    if (reset_n && read_window) begin
+      assert (scan_mode || !table_cycle[0]) else $error("window read on an odd table cycle");
     end
   end
 

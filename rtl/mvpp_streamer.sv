@@ -114,8 +114,8 @@ module mvpp_streamer
   assign unsent_bands = {1'b0, queue_valid[0]} + {1'b0, queue_valid[1]};
 
   always_ff @(posedge clock) begin
-    if (reset_n && !scan_mode && band_done) begin
-      assert (!queue_valid[1] || (issue && last_read)) else $error("third finished band while two are unsent");
+    if (reset_n && band_done) begin
+      assert (scan_mode || !queue_valid[1] || (issue && last_read)) else $error("third finished band while two are unsent");
     end
   end
 
@@ -224,8 +224,8 @@ module mvpp_streamer
   assign busy       = queue_valid[0] || tag[0].valid || tag[1].valid || tag[2].valid || tag[3].valid || fifo_valid[0];
 
   always_ff @(posedge clock) begin
-    if (reset_n && !scan_mode && push) begin
-      assert (!shifted_valid[FIFO_DEPTH-1]) else $error("vector stream FIFO overrun");
+    if (reset_n && push) begin
+      assert (scan_mode || !shifted_valid[FIFO_DEPTH-1]) else $error("vector stream FIFO overrun");
     end
   end
 

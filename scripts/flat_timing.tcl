@@ -357,6 +357,11 @@ foreach line [split $annotation \n] {
 verdict [expr {![llength $missing]}] "parasitics" \
   "[llength $missing] loaded pins without, $crossing loads on nets split at a tile edge[expr {[llength $missing] ? ", such as [lindex $missing 0]" : ""}]"
 
+# The scan enable report takes the session over from here
+if {[info exists ::env(FLAT_SCAN_ENABLE)]} {
+  source [file join [file dirname [info script]] scan_enable_timing.tcl]
+}
+
 # Self-test only: FLAT_CLOCK_DELAY ("INSTANCE NS") gives the wire into one
 # tile's clock line 0 a fixed delay
 if {[info exists ::env(FLAT_CLOCK_DELAY)] && $::env(FLAT_CLOCK_DELAY) ne ""} {

@@ -55,3 +55,43 @@ flat-timing-selftest:
 	$(FLAT_SKEW) $(FLAT_SELFTEST)/late.log | \
 	  awk -v base=$$($(FLAT_SKEW) $(FLAT_SELFTEST)/base.log) '{exit !($$1 > base + 1.0)}'
 	@echo "flat-timing-selftest: the late clock failed skew and link hold as it should"
+
+# ----------------------------------------------------------------------------
+# Scan enable timing
+# ----------------------------------------------------------------------------
+
+# The flat design in the shift mode with scan_en released, at both corners.
+# The tester changes scan_en within SCAN_ENABLE_WINDOW (ns after a rising
+# edge of clk at its port), and every scan enable pin must meet setup to the
+# next edge and hold to this one.
+SCAN_ENABLE_WORK   ?= build/scan-enable
+SCAN_ENABLE_WINDOW ?= 4 12
+SCAN_ENABLE_TIMING  = FLAT_SDC=constraints/top/mvpp_shift.sdc \
+                      FLAT_TOP_RESULTS=$(FLAT_TOP_RESULTS) FLAT_TILE_RESULTS=$(FLAT_TILE_RESULTS) \
+                      FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) FLAT_TILE_SIGNOFF=$(FLAT_TILE_SIGNOFF) \
+                      sta -no_init -threads 4 -exit scripts/flat_timing.tcl
+
+.PHONY: scan-enable-timing scan-enable-timing-selftest
+
+scan-enable-timing:
+	mkdir -p $(SCAN_ENABLE_WORK)
+	status=0; \
+	for corner in slow fast; do \
+	  FLAT_CORNER=$$corner FLAT_WORK=$(SCAN_ENABLE_WORK) FLAT_SCAN_ENABLE="$(SCAN_ENABLE_WINDOW)" \
+	    $(SCAN_ENABLE_TIMING) > $(SCAN_ENABLE_WORK)/$$corner.log 2>&1 || status=1; \
+	  grep -q '^SCAN ENABLE TIMING PASS' $(SCAN_ENABLE_WORK)/$$corner.log || status=1; \
+	  grep -E '^(PASS|FAIL|NOTE|SCAN|      ) ' $(SCAN_ENABLE_WORK)/$$corner.log \
+	    || echo "scan-enable-timing: $$corner gave no verdict, see $(SCAN_ENABLE_WORK)/$$corner.log"; \
+	done; \
+	exit $$status
+
+# A change 45 ns after the edge, past the next one, must fail setup
+scan-enable-timing-selftest:
+	mkdir -p $(SCAN_ENABLE_WORK)/selftest
+	if FLAT_CORNER=slow FLAT_WORK=$(SCAN_ENABLE_WORK)/selftest FLAT_SCAN_ENABLE="0 45" \
+	     $(SCAN_ENABLE_TIMING) > $(SCAN_ENABLE_WORK)/selftest/late.log 2>&1; then \
+	  echo "scan-enable-timing-selftest: the late change passed"; exit 1; \
+	fi
+	grep -q '^FAIL  scan_en setup slow' $(SCAN_ENABLE_WORK)/selftest/late.log
+	grep -q '^SCAN ENABLE TIMING FAIL slow' $(SCAN_ENABLE_WORK)/selftest/late.log
+	@echo "scan-enable-timing-selftest: the late change failed setup as it should"
