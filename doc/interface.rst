@@ -517,8 +517,9 @@ The cases where a reset meets an access or a transfer are given below.
 +----------------------------------+--------------------------------------------------------------------+
 | Case                             | Outcome                                                            |
 +==================================+====================================================================+
-| ``rst_n`` during an APB access   | The access completes as usual, and a write is kept for the first   |
-|                                  | capture after the core leaves reset. A STATUS read returns the     |
+| ``rst_n`` during an APB access   | The access completes as usual, and a write reaches the core by the |
+|                                  | rule of section 5, so a field that starts within 20 pclk cycles of |
+|                                  | it may take the set from before it. A STATUS read returns the      |
 |                                  | value from before or after the reset, and which one is free.       |
 +----------------------------------+--------------------------------------------------------------------+
 | ``rst_n`` during a configuration | The handshake has no core reset, so the round goes on. A capture   |

@@ -28,8 +28,8 @@ interface, and the hand-off in MVPP integration notes.
 +------------------+------------------------------------------------------------+-----------+
 | Core clock       | 118 MHz (8.474 ns) at the slow corner                      | 4.1       |
 +------------------+------------------------------------------------------------+-----------+
-| Field time       | About 217,600 cycles (1.84 ms) with fields back to back,   | 3.6       |
-|                  | limit 236,000 cycles (2 ms)                                |           |
+| Field time       | 218,241 cycles (1.85 ms) with fields back to back, limit   | 3.6       |
+|                  | 236,000 cycles (2 ms)                                      |           |
 +------------------+------------------------------------------------------------+-----------+
 | Candidate stream | AXI4-Stream input, 64 bits, two words a block              | Interface |
 +------------------+------------------------------------------------------------+-----------+
@@ -43,8 +43,8 @@ interface, and the hand-off in MVPP integration notes.
 |                  | (runs tile-evaluators-2 and top-first-synthesis), against  |           |
 |                  | 17,000 and 12,000 planned                                  |           |
 +------------------+------------------------------------------------------------+-----------+
-| Outline          | An L in a box of 5,166.72 x 1,622.88 um, with tiles of     | 5.2       |
-|                  | 695.04 x 801.36 um                                         |           |
+| Outline          | An L in a box of 5,074.08 x 1,622.88 um, with a column     | 5.2       |
+|                  | 2,285.28 um wide and tiles of 679.68 x 801.36 um           |           |
 +------------------+------------------------------------------------------------+-----------+
 
 
@@ -479,8 +479,8 @@ phases below (``EVALUATORS`` = 2).
 +------------------+----------------+--------------------------------------------------------------+
 | Phase            | Cycles         | Lane traffic                                                 |
 +==================+================+==============================================================+
-| Hand-off         | 14             | Row -1 entries of both buffers from the boundary memory, and |
-|                  |                | the candidate 0 vectors of columns 0 and 59 to window slot 0 |
+| Hand-off         | 14, and 12 of  | Row -1 entries of both buffers from the boundary memory, and |
+|                  | wait           | the candidate 0 vectors of columns 0 and 59 to window slot 0 |
 |                  |                | and to the neighbours' buffers                               |
 +------------------+----------------+--------------------------------------------------------------+
 | Sweep 1          | 60 slots of 12 | In slot c, the candidate 0 vectors and boundary entry of     |
@@ -493,8 +493,10 @@ phases below (``EVALUATORS`` = 2).
 | Later sweep      | 60 slots of 8  | In slot c, the 8 words of column c and the window load of    |
 |                  |                | column c + 2                                                 |
 +------------------+----------------+--------------------------------------------------------------+
-| Band change      | About 20       | None. The next band's first lane vector follows the last     |
-|                  |                | word by at least 20 cycles.                                  |
+| Band change      | 34 to 38       | None. The tail after the last sweep (21 to 24 cycles), the   |
+|                  |                | next band's start (1 or 2) and its hand-off wait (12). The   |
+|                  |                | next band's first lane vector follows the last word by at    |
+|                  |                | least 20 cycles.                                             |
 +------------------+----------------+--------------------------------------------------------------+
 
 
@@ -504,7 +506,7 @@ vectors of column 0 to window slot 0 of its own lane and to lane k - 1 as east b
 and those of column 59 to lane k + 1 as west buffer rows 0 to 3. The west buffer of lane 0 and the
 east buffer of lane 3 get present = 0, as do all row -1 entries in band 0. In band 33 the row 3
 words are not sent, and every row 3 vector is sent with present = 0. The phase takes 14 cycles
-plus any wait for the boundary memory.
+plus a wait for the boundary memory, which was 12 cycles at every band start of the workload run.
 
 In sweep 1 word 0 of each column is read twice, once a slot ahead for its candidate 0 vectors and
 once for scoring. This keeps every block's own words within the latency bound and needs only 72
@@ -516,27 +518,38 @@ With ``EVALUATORS`` = 1 every sweep uses 16-cycle slots, with the two words of b
 cycles 4r and 4r + 1 of the slot. In sweep 1 word 0 of column c + 1 is then read in the free cycles
 of slot c - 1.
 
-The cycle counts follow from the phases, as the table shows.
+The cycle counts follow from the phases, as the table shows. The band, band latency and field
+figures are those of the testbench's workload run with fields back to back, at the reset value of
+SWEEPS. The band latency runs from the edge that accepts a band's last candidate word to its first
+vector word, with the band before it sent and the output open. Its parts are the band's start
+slot, its sweeps, the hand-off wait, the tail, the streamer's read of the vector memory and the
+output FIFO, and the pipeline bounds it to the band's sweeps plus 46 cycles.
 
-+------------------------------------+----------------------------+----------------+
-| Quantity                           | Derivation                 | Cycles         |
-+====================================+============================+================+
-| Sweep 1                            | 14 + 60 x 12               | 734            |
-+------------------------------------+----------------------------+----------------+
-| Later sweep                        | 14 + 60 x 8                | 494            |
-+------------------------------------+----------------------------+----------------+
-| Band of 12 sweeps                  | 734 + 11 x 494 + about 20  | About 6,190    |
-+------------------------------------+----------------------------+----------------+
-| Field, back to back                | 35 x 6,188 + about 1,000   | About 217,600  |
-+------------------------------------+----------------------------+----------------+
-| Limit, 2 ms at 118 MHz             | 0.002 x 118,000,000        | 236,000        |
-+------------------------------------+----------------------------+----------------+
-| Sweep, EVALUATORS = 1              | 14 + 60 x 16               | 974            |
-+------------------------------------+----------------------------+----------------+
-| Band of 6 sweeps, EVALUATORS = 1   | 6 x 974 + about 20         | About 5,860    |
-+------------------------------------+----------------------------+----------------+
-| Field, EVALUATORS = 1              | 35 x 5,864 + about 1,000   | About 206,200  |
-+------------------------------------+----------------------------+----------------+
++------------------------------------+----------------------------------+-------------------+
+| Quantity                           | Derivation                       | Cycles            |
++====================================+==================================+===================+
+| Sweep 1                            | 14 + 60 x 12                     | 734               |
++------------------------------------+----------------------------------+-------------------+
+| Later sweep                        | 14 + 60 x 8                      | 494               |
++------------------------------------+----------------------------------+-------------------+
+| Band of 12 sweeps, start to start  | 734 + 11 x 494 + 34 to 38        | 6,202 to 6,206    |
++------------------------------------+----------------------------------+-------------------+
+| Band latency                       | 3 or 4 + 734 + 11 x 494 + 12     | 6,210 to 6,214    |
+|                                    | + 21 to 24 + 5 + 1               |                   |
++------------------------------------+----------------------------------+-------------------+
+| Field, back to back                | About 35 x 6,204 + 1,100         | 218,241           |
++------------------------------------+----------------------------------+-------------------+
+| Limit, 2 ms at 118 MHz             | 0.002 x 118,000,000              | 236,000           |
++------------------------------------+----------------------------------+-------------------+
+| Sweep, EVALUATORS = 1              | 14 + 60 x 16                     | 974               |
++------------------------------------+----------------------------------+-------------------+
+| Band of 6 sweeps, EVALUATORS = 1   | 6 x 974 + 34 to 38               | 5,878 to 5,882    |
++------------------------------------+----------------------------------+-------------------+
+| Band latency, EVALUATORS = 1       | 3 or 4 + 6 x 974 + 12            | 5,886 to 5,890    |
+|                                    | + 21 to 24 + 5 + 1               |                   |
++------------------------------------+----------------------------------+-------------------+
+| Field, EVALUATORS = 1              | About 35 x 5,880 + 1,100         | 206,899           |
++------------------------------------+----------------------------------+-------------------+
 
 
 With fields back to back, a field's first word is accepted while the previous field's band 33 is
@@ -547,7 +560,8 @@ vector word, and prints it as ``FIGURE field_cycles``.
 
 Each further sweep adds 35 x 494 = 17,290 cycles to the field. The 2 ms field time therefore holds
 for SWEEPS up to 12 at ``EVALUATORS`` = 2 and up to 6 at ``EVALUATORS`` = 1. SWEEPS = 13 would come
-to about 234,900 cycles, within 0.5% of the limit, which is closer than this estimate can promise.
+to about 235,500 cycles, within 0.2% of the limit, which is closer than this derivation can
+promise.
 With SWEEPS of 3 or less a band relaxes faster than the loader can fill a bank with its
 1,920 words, and the candidate stream sets the field time.
 
@@ -615,7 +629,7 @@ tile 0's west edge. Each tile takes line 0 as its own clock and roots its tree t
 lines 1 to 3 through one ``mvpp_clock_repeater`` (an ``sg13g2_buf_8``) each to its east lines 0
 to 2, and ties east line 3 to 0. Line k therefore reaches tile k after k repeater stages. A stage
 is one repeater followed by a tile pitch of wire, the tile width and one channel, which is
-695.04 + 10.08 = 705.12 um as built. The plan estimated a stage at about 0.36 ns at the slow corner and 0.19 ns at
+679.68 + 10.08 = 689.76 um as built. The plan estimated a stage at about 0.36 ns at the slow corner and 0.19 ns at
 the fast corner, for a 615 um tile.
 
 The top delays line k by 3 - k stages built from the same buffer and the same pitch of wire, and
