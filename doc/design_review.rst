@@ -13,15 +13,17 @@ erratum of release 1.1, fixed by ECO 1 in release 1.2, and section 3 gives its e
 adds two gates to the tile and changes no unit, link or budget of the plan. Findings 17 and 18
 come from the workload power of release 1.2 (``runs/power/breakdown.rst``), and findings 19 and 20
 from release 2.0's first implementation. All four are fixed in release 2.0, and section 4 gives
-what has been run for them. A later change of the architecture is
+what has been run for them. Findings 21 and 22 are faults of release 2.0 in shift mode, fixed in
+release 2.1 (section 5). A later change of the architecture is
 reviewed as the plan was.
 
 1. Findings
 ===========
 
 Serious findings gave wrong results or missed a target. Moderate ones failed in a corner case, a
-build variant or a budget. Minor ones were a fault of the text alone (finding 10) or cost power
-while every target was met (findings 17 to 19). Testbench runs are named by their ``+test``
+build variant or a budget. Minor ones were a fault of the text alone (finding 10), cost power
+while every target was met (findings 17 to 19), or concerned shift mode alone (findings 21 and
+22). Testbench runs are named by their ``+test``
 argument. The result column gives the outcome of the covering test or run.
 
 The findings are listed below.
@@ -173,6 +175,22 @@ The findings are listed below.
 |     |                                              |          | levels the tile clock lines on           |                              |             |
 |     |                                              |          | sign-off's extraction.                   |                              |             |
 +-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
+| 21  | Shift mode entered while a band relaxes, on  | Minor    | Release 2.1. u_latency_check is held in  | make shift-entry (EVALUATORS | passed on   |
+|     | the EVALUATORS = 1 build of release 2.0. The |          | reset while scan_mode is 1, and every    | = 1 and 2, four trials each) | release 2.1 |
+|     | latency check stayed armed in test mode,     |          | other assertion of the RTL holds in scan | and its self-test            |             |
+|     | where scan_en opens every clock gate and the |          | mode. Synthesis removes the checks, and  |                              |             |
+|     | feeders' lane registers load in every cycle, |          | both levels' synthesized netlists are    |                              |             |
+|     | and it stopped the simulation with 'read to  |          | unchanged.                               |                              |             |
+|     | capture above 14 cycles' a few hundred shift |          |                                          |                              |             |
+|     | cycles in.                                   |          |                                          |                              |             |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
+| 22  | Integration notes of release 2.0. scan_en    | Minor    | Release 2.1. Flat timing of both levels  | make scan-enable-timing and  | passed on   |
+|     | was timed in no mode: the func SDC sets it   |          | in shift mode with scan_en released and  | its self-test                | release 2.1 |
+|     | to 0, the shift SDC to 1, and the flow       |          | changing 4 to 12 ns after a rising edge  |                              |             |
+|     | leaves it free behind a false path, so no    |          | of clk, at both corners. The integration |                              |             |
+|     | signed-off path bounded a change between     |          | notes give that window to the tester.    |                              |             |
+|     | shift and capture at the scan enable pins.   |          |                                          |                              |             |
++-----+----------------------------------------------+----------+------------------------------------------+------------------------------+-------------+
 
 The testbench results come from commit c6979dd, where all eight runs pass on the RTL with
 ``FIGURE field_cycles 218241``, the latency assertion holds in every sweep with at most 12 cycles
@@ -302,3 +320,27 @@ the ECO script of commit 33a32d2):
 ``make signoff`` from a clean checkout of commit d851209 rebuilt both databases byte for byte and
 repeated every figure above, with SIGNOFF PASS at both levels and every own check passing (run
 rebuild-5, ``runs/release/rebuild-5.rst``). Findings 17 to 20 are therefore closed on release 2.0.
+
+5. Findings 21 and 22
+=====================
+
+Both findings concern shift mode alone, and their fixes change no cell of either level. The
+assertions are simulation checks, which synthesis removes, and both levels' synthesized databases
+equal release 2.0's (``runs/release/rebuild-6.rst``, section 1).
+
+Finding 21 is covered by ``make shift-entry``, which enters shift mode while a band relaxes on the
+EVALUATORS = 1 and 2 builds, shifts for 1,000 to 3,000 cycles, and then resets the design and
+checks two bands word by word with every assertion on. All eight trials pass. Its self-test undoes
+the latency check's hold in scan mode and stops on "read to capture above 14 cycles" in every
+trial, as the RTL of release 2.0 does. No trial shows a need for the scan mode term of the other
+assertions, which is there because each of them assumes functional operation.
+
+Finding 22 is covered by ``make scan-enable-timing``. Flat timing of both levels in shift mode with
+sign-off's parasitics, with ``scan_en`` changing 4 to 12 ns after a rising edge of ``clk``, meets
+setup and hold at all 10,863 scan enable pins at both corners, with at least 4.052 ns of setup
+and 3.434 ns of hold slack. Its self-test fails setup with a change 45 ns after the edge. The
+integration notes (section 7) give the window and the arrivals.
+
+``make signoff`` from a clean checkout of commit 0659224 gave SIGNOFF PASS at both levels (the
+tile with 28 checks, the top with 30) with every own check passing, the scan enable timing
+included (run rebuild-6). Findings 21 and 22 are therefore closed on release 2.1.

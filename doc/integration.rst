@@ -124,56 +124,55 @@ plus that mean arrival. ``clk`` enters on the notch face at its south end, next 
 
 The insertion delays are stated in each timing model: ``min_clock_tree_path`` and
 ``max_clock_tree_path`` give the earliest and latest register, and the comment gives the mean.
-The tile's views of release 1.2 (run eco1-tile) give the figures below, for the rising edge.
-The clock nets that ECO 1 routed again moved them by up to 2 ps from release 1.1's (run
-rebuild-3: 1.230, 1.663 and 1.422 ns slow, 0.519, 0.695 and 0.602 ns fast).
+The tile's views of release 2.1 (run rebuild-6) give the figures below, for the rising edge.
 
 +--------------------------+-----------+-----------+-----------+
 | Tile, ``west_clock[0]``  | Earliest  | Latest    | Mean      |
 +==========================+===========+===========+===========+
-| Slow corner              | 1.232 ns  | 1.664 ns  | 1.424 ns  |
+| Slow corner              | 1.546 ns  | 2.014 ns  | 1.783 ns  |
 +--------------------------+-----------+-----------+-----------+
-| Fast corner              | 0.521 ns  | 0.696 ns  | 0.603 ns  |
+| Fast corner              | 0.646 ns  | 0.805 ns  | 0.720 ns  |
 +--------------------------+-----------+-----------+-----------+
 
 
-The top's views of run rebuild-3 (its ``trim`` variant, which release 1.2 keeps) give
-the figures below, for the registers clocked on the rising edge of each pin. The mean counts the
-top's own registers, as sign-off does, and the earliest and latest arrivals are the model's.
+The top's views of the same run (its ``trim`` variant) give the figures below, for the registers
+clocked on the rising edge of each pin. The mean counts the top's own registers, as sign-off
+does, and the earliest and latest arrivals are the model's.
 
 +-------------------+---------+-----------+-----------+-----------+
 | Top               | Corner  | Earliest  | Latest    | Mean      |
 +===================+=========+===========+===========+===========+
-| ``clk``           | Slow    | 2.091 ns  | 3.212 ns  | 2.756 ns  |
+| ``clk``           | Slow    | 2.163 ns  | 3.371 ns  | 2.830 ns  |
 +-------------------+---------+-----------+-----------+-----------+
-| ``clk``           | Fast    | 0.877 ns  | 1.396 ns  | 1.199 ns  |
+| ``clk``           | Fast    | 0.851 ns  | 1.501 ns  | 1.218 ns  |
 +-------------------+---------+-----------+-----------+-----------+
-| ``pclk``          | Slow    | 0.262 ns  | 0.280 ns  | 0.273 ns  |
+| ``pclk``          | Slow    | 0.261 ns  | 0.274 ns  | 0.268 ns  |
 +-------------------+---------+-----------+-----------+-----------+
-| ``pclk``          | Fast    | 0.114 ns  | 0.133 ns  | 0.124 ns  |
+| ``pclk``          | Fast    | 0.114 ns  | 0.123 ns  | 0.120 ns  |
 +-------------------+---------+-----------+-----------+-----------+
 
 
-The skew across all core registers, tiles included, was 0.650 ns at the slow corner and 0.336 ns
-at the fast corner in flat timing of release 1.2 (run eco1-top), with sign-off's parasitics of
-both levels, as in release 1.1.
+The skew across all core registers, tiles included, is 0.677 ns at the slow corner and 0.432 ns
+at the fast corner in flat timing of both levels with sign-off's parasitics (run rebuild-6).
 
 4. Resets
 =========
 
-``rst_n`` and ``presetn`` are asynchronous, active low and synchronized inside MVPP, so the chip
-can drive them from any source. Each must be held low for at least two cycles of its own clock.
-The order of their release is free. Their paths are bounded to one period of their own clock
-(8.474 ns for ``rst_n``, 20 ns for ``presetn``) and have no hold requirement.
+``rst_n`` and ``presetn`` are asynchronous, active low and synchronized inside MVPP. Each must be
+held low for at least two cycles of its own clock. The order of their release is free. Their paths
+are bounded to one period of their own clock (8.474 ns for ``rst_n``, 20 ns for ``presetn``) and
+have no hold requirement.
 
-MVPP is ready for a field when ``cand_tready`` rises. That happens once tile 3 has left reset, five
-``clk`` cycles after the core's synchronized release, and once the first configuration transfer
-has reached the core, within 20 pclk cycles of the later of the two releases. The registers can be
-written as soon as ``apb_pready`` is 1. To run the first field with other than the reset values,
-complete the writes at least 20 pclk cycles before its first word is offered.
+MVPP is ready for a field when ``cand_tready`` rises, within 20 pclk cycles of the later of the
+two releases. The registers can be written as soon as ``apb_pready`` is 1. To run the first field
+with other than the reset values, complete the writes at least 20 pclk cycles before its first
+word is offered.
 
-Either reset may be asserted alone at any time. ``rst_n`` alone abandons the field in progress and
-keeps the registers. ``presetn`` alone restores the registers while the core runs on. Both are
+Each reset clears the handshake outputs of its domain as soon as it is asserted (MVPP interface,
+section 1). Either reset may be asserted without the other, but only together with the reset of
+the other end of each of its interfaces: the estimator's and the interpolator's stream registers
+for ``rst_n``, and the APB master for ``presetn``. ``rst_n`` alone abandons the field in progress
+and keeps the registers. ``presetn`` alone restores the registers while the core runs on. Both are
 specified in MVPP interface, section 6. In shift mode both resets must be held high (section 7).
 
 5. Estimator abutment and port budgets
@@ -182,8 +181,8 @@ specified in MVPP interface, section 6. In shift mode both resets must be held h
 The motion estimator is placed in the notch and abuts the column's notch face, where the candidate
 stream pins are. Its candidate stream wires are therefore short, and most of the 3.4 ns input
 budget is the estimator's own clock-to-output and logic. To keep fields back to back the estimator
-must deliver a band of 1,920 words within a band's relaxation time, about 6,190 cycles at 12
-sweeps.
+must deliver a band of 1,920 words within a band's relaxation time, 6,202 cycles at 12 sweeps
+(MVPP specification, section 3.6).
 
 The port budgets are listed below. Each is the part of the clock period used outside MVPP, counted
 from the mean clock arrival at MVPP's registers. The minimum delay is the least delay that the
@@ -209,7 +208,8 @@ outside may have, counted from the same point, for hold. Every port is timed wit
 
 ``cand_tready`` is the candidate stream's only output and ``vec_tready`` the vector stream's only
 input. ``scan_out[2]`` ends on the pclk registers and is timed against ``pclk``. The stream and
-APB budgets hold in shift mode as well. ``scan_en`` and ``scan_mode`` are static in both modes.
+APB budgets hold in shift mode as well. ``scan_mode`` is static in both modes. ``scan_en`` is 0 in
+func mode, and in shift mode it changes between shift and capture within the window of section 7.
 
 6. Power
 ========
@@ -218,7 +218,7 @@ MVPP has one supply, ``VDD`` with ``VSS``, for its cells and its SRAMs, whose ``
 ``VDDARRAY!`` and ``VSS!`` pins are joined to it. The supply pins are the top's horizontal
 TopMetal2 straps, 4.00 um wide at a pitch of 60.48 um, which run across the L and are cut back at
 the notch. Below them, TopMetal1 straps 4.00 um wide run upright at a twelfth of the tile pitch
-(58.76 um) and land on the tiles' Metal5 supply pins and on the Metal5 straps over the SRAMs.
+(57.48 um) and land on the tiles' Metal5 supply pins and on the Metal5 straps over the SRAMs.
 
 The chip's grid must connect to every TopMetal2 strap along its length, since sign-off feeds the
 top over all its supply pin shapes. The chip routes no other wiring on TopMetal1 or TopMetal2 over
@@ -230,9 +230,9 @@ drops of the two levels add. The chip's own drop up to the pins is outside it.
 +-------+-------------------------------------------+--------+-----------+--------------------+
 | Level | Measured between                          | Limit  | Measured  | Run                |
 +=======+===========================================+========+===========+====================+
-| Top   | TopMetal2 pins and the tile pins and cells| 1.5%   | 0.10%     | eco1-top           |
+| Top   | TopMetal2 pins and the tile pins and cells| 1.5%   | 0.124%    | rebuild-6          |
 +-------+-------------------------------------------+--------+-----------+--------------------+
-| Tile  | Metal5 pins and the tile's cells          | 1.5%   | 0.09%     | eco1-tile          |
+| Tile  | Metal5 pins and the tile's cells          | 1.5%   | 0.074%    | rebuild-6          |
 +-------+-------------------------------------------+--------+-----------+--------------------+
 
 
@@ -259,9 +259,8 @@ The scan ports are on the west edge. There are 12 chains, each running from ``sc
 +--------------------+----------------------------------------------+-----------+
 
 
-The chain files of run rebuild-3 give these lengths, which ECO 1 keeps, and every chain shifted
-its full length in the scan shift simulation of release 1.1 and of release 1.2 (``make
-scan-shift-top``). Chains 4 to 11 pass through the tiles west of their own tile as feedthroughs,
+The chain files of run rebuild-6 give these lengths, and every chain shifted its full length in the
+scan shift simulation of that run (``make scan-shift-top``). Chains 4 to 11 pass through the tiles west of their own tile as feedthroughs,
 so chains 10 and 11 cross tiles 0 to 2 before they reach tile 3.
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz, in phase. With
@@ -270,15 +269,41 @@ held high while shifting. In functional operation ``scan_en`` and ``scan_mode`` 
 order of every chain is written beside the placed database of each level (``mvpp.chains`` and
 ``mvpp_tile.chains``).
 
+``scan_mode`` is set before the clocks start and stays static. ``scan_en`` changes between shift
+and capture while the clocks run, and reaches the scan enable (``SCE``) pin of every scan
+flip-flop and clock gate of both levels through the column and up to three tile feedthroughs. The
+tester must change ``scan_en`` between 4 and 12 ns after a rising edge of ``clk`` at its port, so
+a change comes at least 28 ns before the next rising edge and 8 ns before the next falling edge,
+which clocks the SRAM launch registers of chain 3. Flat timing of both levels in shift mode, with
+sign-off's parasitics and ``scan_en`` changing in that window, meets setup at the next edge and
+hold at this one on all 10,863 pins at both corners (``make scan-enable-timing``, run
+rebuild-6). The least setup slack is 4.052 ns at the slow corner, at a falling-edge SRAM launch
+register, and the least hold slack 3.434 ns, so the window could stretch from 0.6 to 16.0 ns. The
+arrivals below count from the change at the port.
+
++---------+--------+--------------------+--------------------+--------------------+--------------------+
+| Level   | Pins   | Slow, earliest     | Slow, latest       | Fast, earliest     | Fast, latest       |
++=========+========+====================+====================+====================+====================+
+| Top     | 3,851  | 2.219 ns           | 9.076 ns           | 0.719 ns           | 3.139 ns           |
++---------+--------+--------------------+--------------------+--------------------+--------------------+
+| Tile 0  | 1,753  | 8.292 ns           | 13.760 ns          | 2.835 ns           | 4.706 ns           |
++---------+--------+--------------------+--------------------+--------------------+--------------------+
+| Tile 1  | 1,753  | 10.529 ns          | 16.535 ns          | 3.631 ns           | 5.703 ns           |
++---------+--------+--------------------+--------------------+--------------------+--------------------+
+| Tile 2  | 1,753  | 12.766 ns          | 19.311 ns          | 4.428 ns           | 6.700 ns           |
++---------+--------+--------------------+--------------------+--------------------+--------------------+
+| Tile 3  | 1,753  | 15.003 ns          | 22.086 ns          | 5.224 ns           | 7.697 ns           |
++---------+--------+--------------------+--------------------+--------------------+--------------------+
+
 8. Keep-out over the notch
 ==========================
 
-The notch north-east of the column belongs to the estimator. Its corners lie at (2,316.48, 821.52)
-and (5,166.72, 1,622.88) um in the macro's coordinates, and MVPP has no cells, wires, fill or pins
+The notch north-east of the column belongs to the estimator. Its corners lie at (2,285.28, 821.52)
+and (5,074.08, 1,622.88) um in the macro's coordinates, and MVPP has no cells, wires, fill or pins
 there. Placement is blocked from the top of the tile row, 811.44 um, and the 10.08 um strip
 between the tile row and the notch carries the ends of the top's grid.
 
-In the LEF the macro's size is its bounding box, 5,166.72 x 1,622.88 um.
+In the LEF the macro's size is its bounding box, 5,074.08 x 1,622.88 um.
 ``write_abstract_lef -bloat_occupied_layers`` obstructs every occupied layer over the whole
 bounding box, notch included, because the layout's own routing obstruction lies in the notch.
 ``make views`` therefore cuts each obstruction back to two rectangles, the column west of the
@@ -344,9 +369,8 @@ The budget check reads nominal arcs, while sign-off times the layout with 5% der
 clock arrival at the reference register. For the tile's ``west_lane[5]`` at the slow corner its
 setup and hold slacks both came out 0.15 ns above those of a timing session on the layout with the
 same SDC and parasitics, so it does not stand in for sign-off's timing. The tile's views of
-release 1.2 pass every item, with the least budget slack 0.108 ns (an output minimum at the fast
-corner; 0.103 ns in release 1.1), and so do the top's views, with the least budget slack
-0.158 ns (an APB output minimum).
+release 2.1 pass every item, with the least budget slack 0.073 ns (a west output minimum), and so do the top's views, with
+the least budget slack 0.148 ns (an APB output minimum).
 
 ``make views-check-selftest`` first checks the views as built, which must pass, and then copies of
 them with one fault each, on which the check must fail with the expected line: a LEF pin renamed,
@@ -356,15 +380,16 @@ a TopMetal2 obstruction over the notch.
 11. Sign-off status
 ===================
 
-The views in ``build/views/`` are those of release 1.2, ECO 1 on release 1.1's databases (runs
-eco1-tile and eco1-top, ``runs/eco1/eco1.rst``). The tile's views are written from the ECO
-tile. The top's database is release 1.1's, so its views equal release 1.1's, and its GDS holds
-the ECO tile. Both levels gave SIGNOFF PASS in a whole run (the tile with 29 checks, the top
-with 31, the kit's extra DRC rules included) and in a release run (``signoff run --release``),
-both goals met. The top's DRC and LVS take the tiles and the SRAMs as black boxes, the tile
-having passed its own DRC and LVS on the same GDS. Flat timing of both levels, the scan shift
-simulation, the floorplan, crossing and IR checks are the project's own, and all passed on the
-ECO databases. ``make views-1.1`` writes release 1.1's views to ``build/views-1.1``.
+The views in ``build/views/`` are those of release 2.1, written by ``make views`` in run rebuild-6
+(commit 0659224, ``runs/release/rebuild-6.rst``). Its databases are release 2.0's: the tile's
+databases and the top's synthesized database equal those built from release 2.0's files, and the
+sign-off figures of both levels equal release 2.0's. Both levels gave SIGNOFF PASS in a whole run
+(the tile with 28 checks, the top with 30, the kit's extra DRC rules included) and in a
+release run (``signoff run --release``, the tile with 29 checks, the top with 31), both goals
+met. The top's DRC and LVS take the tiles and the SRAMs as black boxes, the tile having passed its
+own DRC and LVS on the same GDS. Flat timing of both levels, the scan enable timing, the scan shift
+simulation, the floorplan, crossing and IR checks are the project's own, and all passed on these
+databases.
 
 12. Workload power
 ==================
@@ -422,8 +447,7 @@ clock frequency unchanged.
 +------------------+-------------------------------------------+-----------------------------------+
 
 
-Every new clock gate is opened by ``scan_en`` in shift mode, as the other gates are. The views,
-clock arrivals and sizes given in sections 1 to 11 are those of release 1.2.
+Every new clock gate is opened by ``scan_en`` in shift mode, as the other gates are.
 
 Release 2.0's second implementation draws 122.997 mW on the same workload (runs power-tile-e and
 power-top-e, ``runs/power/attempt-2.rst``), 10.4% below release 1.2. Its main items are listed
@@ -446,4 +470,4 @@ below.
 +--------------------------------------------------+-----------+-----------+
 
 Release 2.0's die is 5,074.08 x 1,622.88 um, with a column of 2,285.28 um and tiles of
-679.68 x 801.36 um. Its views are written by ``make views`` from the databases of those runs.
+679.68 x 801.36 um.

@@ -121,3 +121,8 @@ power-top-e-release,mvpp,release,0.164,0,0.077,0,0,385823,12015,d851209,power/at
 power-base-top-whole,mvpp,signoff,0.263,0,0.095,0,0,408013,14862,95581ff,release/rebuild-5.rst
 rebuild-5,mvpp_tile,signoff,0.006277,0,0.0298,0,0,276955,14182,d851209,release/rebuild-5.rst
 rebuild-5,mvpp,signoff,0.164,0,0.077,0,0,385823,12015,d851209,release/rebuild-5.rst
+rebuild-6-condition,mvpp,cts,,,,,,,12101,fa83fb3,release/rebuild-6.rst
+rebuild-6,mvpp_tile,signoff,0.006277,0,0.0298,0,0,276955,14182,0659224,release/rebuild-6.rst
+rebuild-6,mvpp,signoff,0.164,0,0.077,0,0,385823,12015,0659224,release/rebuild-6.rst
+rebuild-6-release,mvpp_tile,release,0.006277,0,0.0298,0,0,276955,14182,0659224,release/rebuild-6.rst
+rebuild-6-release,mvpp,release,0.164,0,0.077,0,0,385823,12015,0659224,release/rebuild-6.rst

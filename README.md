@@ -12,16 +12,23 @@ south edge of an L-shaped outline.
 The routed tile of release 2.0, its cells coloured by unit, is in
 [runs/power/tile-2.0b.png](runs/power/tile-2.0b.png) (run power-tile-e).
 
-## Status: release 2.0 signed off
+## Status: release 2.1 signed off
 
-Release 2.0 is the signed-off release. It recovers workload power with the function, the clock and
-every other target of release 1.2 unchanged, as a new implementation of both levels. `make signoff`
-from a clean checkout of commit d851209 built it in one piece and gave SIGNOFF PASS at both levels
-with every own check passing (run rebuild-5, [runs/release/rebuild-5.rst](runs/release/rebuild-5.rst));
-its databases equal those of runs power-tile-e and power-top-e byte for byte. The release runs
-(`signoff run --release`) give SIGNOFF PASS at both levels on those databases: the tile with 29
-checks (run power-tile-e-release) and the top with 31 (run power-top-e-release). The design, flow
-and constraint files of release 2.0 are those of commit 33a32d2; the later commits add records.
+Release 2.1 is the signed-off release. It is release 2.0 with two faults of shift mode mended
+([runs/release/rebuild-6.rst](runs/release/rebuild-6.rst)). The RTL's simulation checks are held
+off while `scan_mode` is 1, so that entering shift mode no longer stops a simulation, and the
+arrival of `scan_en` at every scan enable pin is timed in shift mode, which gives the tester a
+window of 4 to 12 ns after a rising edge of `clk` for changing it (integration notes, section 7).
+Synthesis removes the checks, so both levels' synthesized databases equal release 2.0's and the
+layout is unchanged. `make signoff` from a clean checkout of commit 0659224 gave SIGNOFF PASS at
+both levels with every own check passing (run rebuild-6), with release 2.0's figures line for line.
+The release runs (`signoff run --release`) give SIGNOFF PASS on the same databases: the tile with
+29 checks and the top with 31.
+
+Release 2.0 recovered workload power with the function, the clock and every other target of
+release 1.2 unchanged, as a new implementation of both levels (runs power-tile-e and power-top-e,
+design, flow and constraint files of commit 33a32d2), and was signed off from a clean checkout of
+commit d851209 (run rebuild-5, [runs/release/rebuild-5.rst](runs/release/rebuild-5.rst)).
 
 Power on the locked workload at the typical corner, before and after:
 
@@ -50,8 +57,9 @@ Power on the locked workload at the typical corner, before and after:
   wholly of sg13g2_buf_4, fixed clock line counts from release 1.2's floorplan (tile 1 came
   0.2 ns early, run power-top-e1).
 
-The review findings that release 2.0 fixes (17 to 20) are rows of `doc/design_review.rst`, and the
-integration notes (`doc/integration.rst`, section 12) give its power and breakdown.
+The review findings that release 2.0 fixes (17 to 20) and release 2.1 fixes (21 and 22) are rows
+of `doc/design_review.rst`, and the integration notes (`doc/integration.rst`, section 12) give
+release 2.0's power and breakdown.
 
 RTL freeze is declared at commit 0066157. Every later RTL change gives its reason from a report, a
 review or a failing test in its commit message.
@@ -75,34 +83,36 @@ release 1.0 from commit a3c1694 (run rebuild-1.0), recorded at commit fb8e525.
 ## Targets and results
 
 Each figure names the run and commit that produced it. Runs are listed in `runs/runs.csv`, and
-the runs that decided something have a record in `runs/`. The figures are release 2.0's: the tile
-from run power-tile-e (commit ba18ba6), the top from run power-top-e (flow and RTL of commit
-ba18ba6 with the ECO script of commit 33a32d2), and the own checks on their databases. Run
-rebuild-5 (commit d851209) rebuilt both databases byte for byte and repeated every figure.
+the runs that decided something have a record in `runs/`. The figures are release 2.1's, from
+`make signoff` in a clean checkout of commit 0659224 (run rebuild-6). They equal release 2.0's
+figures of runs power-tile-e (commit ba18ba6) and power-top-e (ECO script of commit 33a32d2)
+line for line, since the databases are release 2.0's.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Field time, fields back to back | at most 236,000 cycles (2 ms) | 218,241 cycles | power-top-e, ba18ba6 |
-| Latency, candidate read to capture in the neighbouring tile | at most 14 cycles | the bound of 14 asserted in every sweep of all eight bench runs; release 1.2's pipeline, which measured at most 12 (tile 3), is unchanged | power-top-e, ba18ba6 |
-| Tile cells at synthesis | about 17,000 (limit 34,000) | 14,182 | power-tile-e, ba18ba6 |
-| Top cells at synthesis | about 12,000 (limit 24,000) | 12,015 | power-top-e, ba18ba6 |
-| Die area | tile at most 557,000 um2, top at most 8,385,000 um2 | tile 544,668 um2 (679.68 x 801.36 um); top 8,234,623 um2 (5,074.08 x 1,622.88 um) | power-tile-e and power-top-e |
-| Utilization | 52% (51.5% up to 52.5%) in each tile and the column, routed | tile 52.07%; column 51.72% | power-tile-e and power-top-e |
-| Setup, slow corner, 5% OCV, 250 ps | 0 ns | tile +0.0063 ns; top +0.164 ns; flat +0.032 ns | power-tile-e and power-top-e |
-| Hold, fast corner, 50 ps | 0 ns | tile +0.0298 ns; top +0.077 ns; flat +0.077 ns | power-tile-e and power-top-e |
-| Shift mode, 25 MHz | 0 ns | top +2.881 ns setup, +0.077 ns hold | power-top-e, 33a32d2 |
-| Clock skew, all core flops | at most 0.7 ns | 0.677 ns slow, 0.432 ns fast, flat | power-top-e, 33a32d2 |
-| Link hold, every link group | 0 ns at the fast corner | 22 of 22 pass, flat, least 0.093 ns | power-top-e, 33a32d2 |
-| Channels between tiles | at most 15 um | 10.08 um, all three | power-top-e, 33a32d2 |
-| Straight tile-to-tile crossings | one layer, no jog | 1,656 of 1,656 on Metal3 with no via or jog | power-top-e, 33a32d2 |
-| Tile pins on east and west edges only, pairs aligned | all | 1,129 pins, 552 aligned pairs | power-tile-e, ba18ba6 |
-| Static IR drop | 1.5% a level, 3% in total | tile 0.074%; top 0.124%; both levels 0.198% | power-tile-e and power-top-e |
-| Scan shift, every chain | all, every clock gate opened by the scan enable | 12 of 12 chains shift their full length (954, 954, 952, 954; 849 and 848 a tile) | power-tile-e and power-top-e |
-| Power, workload, typical corner | top at most 123.5 mW, tile at most 16.3 mW (goals) | top 122.997 mW (10.4% below release 1.2's 137.24 mW); tile 16.171 mW | power-top-e and power-tile-e |
-| LVS and routing | clean | tile clean; top clean (tiles and SRAMs as black boxes) | power-tile-e and power-top-e |
-| DRC | clean | tile clean; top clean, main and extra rules (9,299 s) | power-tile-e and power-top-e |
-| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | tile 100% and 100%, 30 of 30 and 20 of 20 with its own testbench; top 99.4% and 98.5%, 28 of 30 and 17 of 20 | power-tile-e and power-top-e |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (whole run, 28 checks; release, 29 checks); top: SIGNOFF PASS (whole run, 30 checks; release, 31 checks) | power-tile-e, power-top-e, their release runs (d851209) and rebuild-5 |
+| Field time, fields back to back | at most 236,000 cycles (2 ms) | 218,241 cycles | rebuild-6, 0659224 |
+| Latency, candidate read to capture in the neighbouring tile | at most 14 cycles | the bound of 14 asserted in every sweep of all eight bench runs; release 1.2's pipeline, which measured at most 12 (tile 3), is unchanged | rebuild-6, 0659224 |
+| Tile cells at synthesis | about 17,000 (limit 34,000) | 14,182 | rebuild-6, 0659224 |
+| Top cells at synthesis | about 12,000 (limit 24,000) | 12,015 | rebuild-6, 0659224 |
+| Die area | tile at most 557,000 um2, top at most 8,385,000 um2 | tile 544,668 um2 (679.68 x 801.36 um); top 8,234,623 um2 (5,074.08 x 1,622.88 um) | rebuild-6, 0659224 |
+| Utilization | 52% (51.5% up to 52.5%) in each tile and the column, routed | tile 52.07%; column 51.72% | rebuild-6, 0659224 |
+| Setup, slow corner, 5% OCV, 250 ps | 0 ns | tile +0.0063 ns; top +0.164 ns; flat +0.032 ns | rebuild-6, 0659224 |
+| Hold, fast corner, 50 ps | 0 ns | tile +0.0298 ns; top +0.077 ns; flat +0.077 ns | rebuild-6, 0659224 |
+| Shift mode, 25 MHz | 0 ns | top +2.881 ns setup, +0.077 ns hold | rebuild-6, 0659224 |
+| Clock skew, all core flops | at most 0.7 ns | 0.677 ns slow, 0.432 ns fast, flat | rebuild-6, 0659224 |
+| Link hold, every link group | 0 ns at the fast corner | 22 of 22 pass, flat, least 0.093 ns | rebuild-6, 0659224 |
+| Channels between tiles | at most 15 um | 10.08 um, all three | rebuild-6, 0659224 |
+| Straight tile-to-tile crossings | one layer, no jog | 1,656 of 1,656 on Metal3 with no via or jog | rebuild-6, 0659224 |
+| Tile pins on east and west edges only, pairs aligned | all | 1,129 pins, 552 aligned pairs | rebuild-6, 0659224 |
+| Static IR drop | 1.5% a level, 3% in total | tile 0.074%; top 0.124%; both levels 0.198% | rebuild-6, 0659224 |
+| Scan shift, every chain | all, every clock gate opened by the scan enable | 12 of 12 chains shift their full length (954, 954, 952, 954; 849 and 848 a tile) | rebuild-6, 0659224 |
+| Power, workload, typical corner | top at most 123.5 mW, tile at most 16.3 mW (goals) | top 122.997 mW (10.4% below release 1.2's 137.24 mW); tile 16.171 mW | rebuild-6, 0659224 |
+| LVS and routing | clean | tile clean; top clean (tiles and SRAMs as black boxes) | rebuild-6, 0659224 |
+| DRC | clean | tile clean; top clean, main and extra rules (9,640 s) | rebuild-6, 0659224 |
+| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | tile 100% and 100%, 30 of 30 and 20 of 20 with its own testbench; top 99.4% and 98.5%, 28 of 30 and 17 of 20 | rebuild-6, 0659224 |
+| Simulation checks in shift mode | no check of functional operation fires in a legal mode | no assertion fires in 8 of 8 shift-mode entries (`make shift-entry`, EVALUATORS = 1 and 2) | 0659224 |
+| scan_en change in shift mode | settled at every scan enable pin before the next edge, both corners | 4 to 12 ns after a rising edge of clk at 10,863 pins, least setup 4.052 ns, least hold 3.434 ns, flat | rebuild-6, 0659224 |
+| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (whole run, 28 checks; release, 29 checks); top: SIGNOFF PASS (whole run, 30 checks; release, 31 checks) | rebuild-6, 0659224 |
 
 Release 1.2's figures (tile run eco1-tile, commit ebc8839; top run eco1-top, commit 4376754) are
 kept below for comparison.
@@ -133,15 +143,15 @@ which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | Model unit tests, generated-case check, the EVALUATORS = 1 bench, `signoff run --only lock,design,bench` on both levels, the four-state reset check with its self-test, and the mutant and coverage runs (the test command) |
+| `make test` | Model unit tests, generated-case check, the EVALUATORS = 1 bench, `signoff run --only lock,design,bench` on both levels, the four-state reset check with its self-test, the shift-mode entry test (`make shift-entry`, with `shift-entry-selftest`), and the mutant and coverage runs (the test command) |
 | `make mutants` | Mutant and coverage runs of `signoff` on both levels |
 | `make tile-place`, `make top-place` | Implementation of each level up to placement (`tile-final` reaches GDS; `top-cts`, `top-route`, `top-finish` follow) |
 | `make top-eco-parasitics top-eco` | Sign-off extraction of the routed top and the full ECO round on it (variant `eco`) |
 | `make top-pins-parasitics top-pins` | Sign-off extraction of the ECO database and the electrical ECO round on it (variant `pins`) |
 | `make top-trim-parasitics top-trim` | The electrical round again on the `pins` database (variant `trim`, the top's final database and GDS) |
 | `make views`, `make views-check` | Hand-off views of both levels in `build/views`, and the check that holds them to each other (with `views-check-selftest`) |
-| `make scan-shift-top`, `make flat-timing`, `make top-crossings`, `make top-check-floorplan`, `make tile-check-floorplan`, `make ir-sum` | The project's own checks, each with a self-test target (`-selftest`, and `tile-util-selftest`, `top-util-selftest` for the utilization band) that shows it failing on a bad input |
-| `make signoff` | Builds both levels from a clean checkout and runs the whole `signoff` on both (`SIGNOFF_ARGS="-j 12 --record"` records the figures), the own checks and the views. Release 2.0's took 4 hours 13 minutes (run rebuild-5), nearly three of them in the top's whole run with the extra DRC rules |
+| `make scan-shift-top`, `make flat-timing`, `make scan-enable-timing`, `make top-crossings`, `make top-check-floorplan`, `make tile-check-floorplan`, `make ir-sum` | The project's own checks, each with a self-test target (`-selftest`, and `tile-util-selftest`, `top-util-selftest` for the utilization band) that shows it failing on a bad input |
+| `make signoff` | Builds both levels from a clean checkout and runs the whole `signoff` on both (`SIGNOFF_ARGS="-j 12 --record"` records the figures), the own checks and the views. Release 2.1's took 4 hours 13 minutes (run rebuild-6), most of it in the top's whole run with the extra DRC rules |
 | `make release` | `signoff run --release` on both levels, after a recorded run |
 | `scripts/power_breakdown.py RUN --level tile\|top` | Power of a sign-off run by unit and role, and its registers by clock activity |
 
@@ -157,8 +167,18 @@ The build folder `build/` is a link to a folder outside the checkout and is neve
 
 ## Open items
 
-`signoff/pending` holds no row: nothing that a check fails on is open at release 2.0. The items
+`signoff/pending` holds no row: nothing that a check fails on is open at release 2.1. The items
 below are weaknesses that no check fails on.
+
+- Of the RTL's assertions, only the latency check is seen to fire in shift mode without its
+  scan mode term (`make shift-entry-selftest`). The term of every other assertion rests on the
+  reasoning that each assumes functional operation; a copy of release 2.0's RTL with only the
+  latency check mended passed the same trials.
+- `make shift-entry` cannot see from the ports whether an assertion is enabled, so a mend that
+  held a check off for good would pass it. It checks instead that two bands after shift mode and a
+  reset come out word for word.
+- `make scan-enable-timing` times one window, 4 to 12 ns after a rising edge of `clk`, for every
+  scan enable pin. A change outside it is not covered, though the slacks would allow 0.6 to 16.0 ns.
 
 - The top's three ECO rounds add 487 leaf delay buffers (1.38 mW of the 122.997 mW). Each round
   rounds a leaf's count up from its earliest register, so a leaf a few picoseconds under its
