@@ -23,6 +23,8 @@ all: test
 -include tests/flat.mk
 -include tests/routing.mk
 -include tests/power.mk
+-include tests/diodes.mk
+-include tests/antenna.mk
 -include flow/tile.mk
 -include flow/top.mk
 -include flow/views.mk
@@ -79,7 +81,8 @@ OWN_CHECK_ARGS = TILE_CHECK_DB=$(TILE_RESULTS)/6_final.odb TOP_CHECK_DB=$(TOP_FI
 OWN_CHECKS_LAYOUT = xcheck xcheck-selftest scan-shift scan-shift-selftest scan-shift-top scan-shift-top-selftest \
                     tile-check-floorplan check-floorplan-selftest tile-util-selftest \
                     top-check-floorplan top-check-floorplan-selftest top-util-selftest \
-                    top-crossings top-crossings-selftest
+                    top-crossings top-crossings-selftest diode-check diode-check-selftest \
+                    antenna-strict antenna-strict-selftest
 OWN_CHECKS_SIGNOFF = flat-timing flat-timing-selftest ir-sum ir-sum-selftest \
                      scan-enable-timing scan-enable-timing-selftest
 

@@ -40,6 +40,7 @@ export POST_FLOORPLAN_TCL = $(TILE_FLOW)/floorplan_post.tcl
 export IO_CONSTRAINTS     = $(TILE_FLOW)/pins.tcl
 export PDN_TCL            = $(TILE_FLOW)/pdn.tcl
 export FASTROUTE_TCL      = $(TILE_FLOW)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/route_post.tcl
 
 # Signals on Metal2 to Metal4 above the Metal1 rails; the grid owns Metal5
 export MIN_ROUTING_LAYER  = Metal2

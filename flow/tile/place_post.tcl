@@ -102,3 +102,14 @@ foreach bterm [$block getBTerms] {
     $net rename [$bterm getName]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Antenna diodes
+# ----------------------------------------------------------------------------
+
+# The top's wire to an input pin can run the length of the tile row, and the
+# tile's own check never sees it. Every gate on an input net gets a diode
+# beside it, placed now so that legalisation makes room for it among the
+# port buffers along the west edge.
+source $::env(FLOW_COMMON)/diodes.tcl
+utl::info FLW 75 "[::place_diodes $block input_antenna 10.0 1] antenna diodes placed on the input nets"

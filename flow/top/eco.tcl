@@ -555,6 +555,11 @@ utl::info FLW 99 "[::eco_buffer_violators $::env(REPORTS_DIR)/eco_violators.rpt]
 ::eco_legalise $block $before
 repair_timing_helper -setup
 repair_timing_helper -hold
+
+# A gate that the repair put on a port or tile output net, and a macro pin
+# that it moved to a new net, gets a diode of its own.
+source $::env(FLOW_COMMON)/diodes.tcl
+utl::info FLW 76 "[::place_diodes $block eco_antenna 50.0] antenna diodes added"
 ::eco_legalise $block $before
 ::eco_connect $block
 

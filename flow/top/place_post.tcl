@@ -174,3 +174,12 @@ foreach port $targets(scan_out) {
   incr added
 }
 utl::info FLW 67 "$added scan port buffers added"
+
+# ----------------------------------------------------------------------------
+# Antenna diodes
+# ----------------------------------------------------------------------------
+
+# Diodes for the macro pins and port loads (see route_pre.tcl) are placed
+# now, so that legalisation makes room for them beside their pins.
+source $::env(FLOW_COMMON)/diodes.tcl
+utl::info FLW 78 "[::place_diodes $block pin_antenna 25.0 1] antenna diodes placed at the macro pins and port loads"
