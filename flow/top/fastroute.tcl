@@ -20,4 +20,9 @@ set_global_routing_layer_adjustment TopMetal1 1.0
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+
+# Horizontal wires over an SRAM have Metal5 alone. With the antenna
+# diodes in place, 60 rounds at an adjustment of 0.15 left 20 Metal5 edges
+# there one to three tracks over (x 1,200 to 1,700 um, y 300 to 450 um);
+# at 0.05 the clock tree database routes without overflow in 22 rounds.
+set_global_routing_layer_adjustment Metal5 0.05
