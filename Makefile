@@ -76,7 +76,7 @@ ci-flow:
 SIGNOFF_ARGS ?= -j 12
 SIGNOFF_FAILED = $(BUILD)/signoff-failed
 
-OWN_CHECK_ARGS = TILE_CHECK_DB=$(TILE_RESULTS)/6_final.odb TOP_CHECK_DB=$(TOP_FINAL)/6_final.odb \
+OWN_CHECK_ARGS = TILE_CHECK_DB=$(TILE_FINAL)/6_final.odb TOP_CHECK_DB=$(TOP_FINAL)/6_final.odb \
                  CHECK_CHAINS=$(TOP_RESULTS)/mvpp.chains
 OWN_CHECKS_LAYOUT = xcheck xcheck-selftest scan-shift scan-shift-selftest scan-shift-top scan-shift-top-selftest \
                     tile-check-floorplan check-floorplan-selftest tile-util-selftest \
@@ -91,7 +91,8 @@ OWN_CHECKS_SIGNOFF = flat-timing flat-timing-selftest ir-sum ir-sum-selftest \
 signoff:
 	mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) tile-final
-	$(MAKE) tile-abstract TILE_VIEW_SOURCE=6_final
+	$(MAKE) tile-eco-parasitics tile-eco
+	$(MAKE) tile-abstract TILE_VIEW_SOURCE=6_final TILE_VIEW_RESULTS=$(TILE_FINAL)
 	$(MAKE) signoff-tile-run & tile_run=$$!; \
 	$(MAKE) signoff-top-build; status=$$?; wait $$tile_run; exit $$status
 	$(MAKE) signoff-beside-top & beside=$$!; \

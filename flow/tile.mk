@@ -15,7 +15,7 @@ TILE_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A flow setting as config.mk and the platform give it
 TILE_SETTING   = $(shell MAKEFLAGS= $(TILE_ORFS) --eval='tile-setting-%: ; @echo $$($$*)' tile-setting-$(1))
 
-.PHONY: tile-synth tile-floorplan tile-place tile-gp tile-cts tile-final \
+.PHONY: tile-synth tile-floorplan tile-place tile-gp tile-cts tile-final tile-eco-parasitics tile-eco \
         tile-abstract tile-early tile-check-floorplan check-floorplan-selftest tile-util-selftest \
         tile-picture tile-ci
 
@@ -41,6 +41,33 @@ tile-cts:
 tile-final:
 	$(TILE_ORFS) finish
 
+# ----------------------------------------------------------------------------
+# ECO on the routed tile
+# ----------------------------------------------------------------------------
+
+# Sign-off's extraction of the routed tile, then its setup repaired by
+# sizing in the variant eco, the tile's final database and GDS
+TILE_ECO_SPEF = $(BUILD)/signoff/tile_base/parasitics
+TILE_FINAL    = $(TILE_WORK)/results/ihp-sg13g2/mvpp_tile/eco
+
+tile-eco-parasitics:
+	$(SIGNOFF) run $(TILE_CONFIG) --only parasitics -D tile_results=$(TILE_RESULTS) \
+	  --out $(BUILD)/signoff/tile_base
+	test -s $(TILE_ECO_SPEF)/slow_1p08V_125C.spef
+	test -s $(TILE_ECO_SPEF)/fast_1p32V_m40C.spef
+
+tile-eco:
+	mkdir -p $(TILE_FINAL)
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.sdc $(TILE_RESULTS)/mvpp_tile.pins \
+	  $(TILE_RESULTS)/mvpp_tile.chains $(TILE_FINAL)/
+	ECO_SPEF_SLOW=$(abspath $(TILE_ECO_SPEF))/slow_1p08V_125C.spef \
+	ECO_SPEF_FAST=$(abspath $(TILE_ECO_SPEF))/fast_1p32V_m40C.spef \
+	  $(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(abspath flow/tile/eco.tcl) RUN_LOG_NAME_STEM=eco
+	test -s $(TILE_FINAL)/6_1_fill.odb
+	cp $(TILE_FINAL)/6_1_fill.sdc $(TILE_FINAL)/6_final.sdc
+	$(TILE_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	test -s $(TILE_FINAL)/6_final.gds
+
 # Any other stage or clean target of the flow, as tile-orfs-clean_place
 tile-orfs-%:
 	$(TILE_ORFS) $*
@@ -50,7 +77,8 @@ tile-orfs-%:
 # ----------------------------------------------------------------------------
 
 # One openroad session for each corner, slow first
-TILE_VIEW_SOURCE ?= 3_place
+TILE_VIEW_SOURCE  ?= 3_place
+TILE_VIEW_RESULTS ?= $(TILE_RESULTS)
 
 # The flow's run target hides the session's exit status, so each view is
 # removed first and must exist afterwards.
@@ -58,15 +86,15 @@ tile-abstract:
 	for corner in slow fast typ; do \
 	  rm -f $(TILE_VIEWS)/mvpp_tile_$$corner.lib; \
 	  VIEW_CORNER=$$corner VIEW_OUT=$(abspath $(TILE_VIEWS)) \
-	  VIEW_DB=$(abspath $(TILE_RESULTS))/$(TILE_VIEW_SOURCE).odb \
+	  VIEW_DB=$(abspath $(TILE_VIEW_RESULTS))/$(TILE_VIEW_SOURCE).odb \
 	  $(TILE_ORFS) run RUN_SCRIPT=$(abspath flow/common/views.tcl) \
 	    RUN_LOG_NAME_STEM=views_$$corner; \
 	  test -s $(TILE_VIEWS)/mvpp_tile_$$corner.lib || exit 1; \
 	done
 	test -s $(TILE_VIEWS)/mvpp_tile.lef
 	cp $(TILE_RESULTS)/mvpp_tile.pins $(TILE_VIEWS)/mvpp_tile.pins
-	if [ -s $(TILE_RESULTS)/6_final.gds ]; then \
-	  cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/mvpp_tile.gds; \
+	if [ -s $(TILE_VIEW_RESULTS)/6_final.gds ]; then \
+	  cp $(TILE_VIEW_RESULTS)/6_final.gds $(TILE_VIEWS)/mvpp_tile.gds; \
 	else \
 	  rm -f $(TILE_VIEWS)/mvpp_tile.gds; \
 	fi

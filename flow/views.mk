@@ -9,7 +9,7 @@ VIEWS_THREADS      ?= 4
 
 VIEWS_TILE_CONFIG  ?= $(TILE_CONFIG)
 VIEWS_TOP_CONFIG   ?= $(TOP_CONFIG)
-VIEWS_TILE_RESULTS ?= $(TILE_RESULTS)
+VIEWS_TILE_RESULTS ?= $(TILE_FINAL)
 
 # The top's final database is the variant that its sign-off configuration
 # names as top_results.

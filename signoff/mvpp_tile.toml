@@ -2,10 +2,15 @@
 include = "signoff/mvpp_tile.limits.toml"
 design = "designs/mvpp_tile.json"
 
+# The routed tile is the variant of the sizing ECO. The base route is
+# extracted alone for it (tile_results set on the command line).
+[vars]
+tile_results = "build/tile-flow/results/ihp-sg13g2/mvpp_tile/eco"
+
 [files]
 synth = "build/tile-flow/results/ihp-sg13g2/mvpp_tile/base/1_2_yosys.v"
-odb = "build/tile-flow/results/ihp-sg13g2/mvpp_tile/base/6_final.odb"
-gds = "build/tile-flow/results/ihp-sg13g2/mvpp_tile/base/6_final.gds"
+odb   = "$tile_results/6_final.odb"
+gds   = "$tile_results/6_final.gds"
 
 # The top's SRAMs, for the top's testbench that tests the tile where it stands
 [[macro]]
