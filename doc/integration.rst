@@ -124,14 +124,14 @@ plus that mean arrival. ``clk`` enters on the notch face at its south end, next 
 
 The insertion delays are stated in each timing model: ``min_clock_tree_path`` and
 ``max_clock_tree_path`` give the earliest and latest register, and the comment gives the mean.
-The tile's views of release 2.1 (run rebuild-6) give the figures below, for the rising edge.
+The tile's views of release 2.2 (run rebuild-7) give the figures below, for the rising edge.
 
 +--------------------------+-----------+-----------+-----------+
 | Tile, ``west_clock[0]``  | Earliest  | Latest    | Mean      |
 +==========================+===========+===========+===========+
-| Slow corner              | 1.546 ns  | 2.014 ns  | 1.783 ns  |
+| Slow corner              | 1.542 ns  | 1.983 ns  | 1.763 ns  |
 +--------------------------+-----------+-----------+-----------+
-| Fast corner              | 0.646 ns  | 0.805 ns  | 0.720 ns  |
+| Fast corner              | 0.634 ns  | 0.788 ns  | 0.707 ns  |
 +--------------------------+-----------+-----------+-----------+
 
 
@@ -142,18 +142,19 @@ does, and the earliest and latest arrivals are the model's.
 +-------------------+---------+-----------+-----------+-----------+
 | Top               | Corner  | Earliest  | Latest    | Mean      |
 +===================+=========+===========+===========+===========+
-| ``clk``           | Slow    | 2.163 ns  | 3.371 ns  | 2.830 ns  |
+| ``clk``           | Slow    | 2.321 ns  | 3.406 ns  | 2.921 ns  |
 +-------------------+---------+-----------+-----------+-----------+
-| ``clk``           | Fast    | 0.851 ns  | 1.501 ns  | 1.218 ns  |
+| ``clk``           | Fast    | 0.911 ns  | 1.447 ns  | 1.253 ns  |
 +-------------------+---------+-----------+-----------+-----------+
-| ``pclk``          | Slow    | 0.261 ns  | 0.274 ns  | 0.268 ns  |
+| ``pclk``          | Slow    | 0.270 ns  | 0.282 ns  | 0.277 ns  |
 +-------------------+---------+-----------+-----------+-----------+
-| ``pclk``          | Fast    | 0.114 ns  | 0.123 ns  | 0.120 ns  |
+| ``pclk``          | Fast    | 0.118 ns  | 0.126 ns  | 0.124 ns  |
 +-------------------+---------+-----------+-----------+-----------+
 
 
-The skew across all core registers, tiles included, is 0.677 ns at the slow corner and 0.432 ns
-at the fast corner in flat timing of both levels with sign-off's parasitics (run rebuild-6).
+The skew across all core registers, tiles included, is 0.714 ns at the slow corner, over the
+0.7 ns limit, and 0.324 ns at the fast corner in flat timing of both levels with sign-off's
+parasitics (run rebuild-7). The miss stands in ``signoff/pending``.
 
 4. Resets
 =========
@@ -230,9 +231,9 @@ drops of the two levels add. The chip's own drop up to the pins is outside it.
 +-------+-------------------------------------------+--------+-----------+--------------------+
 | Level | Measured between                          | Limit  | Measured  | Run                |
 +=======+===========================================+========+===========+====================+
-| Top   | TopMetal2 pins and the tile pins and cells| 1.5%   | 0.124%    | rebuild-6          |
+| Top   | TopMetal2 pins and the tile pins and cells| 1.5%   | 0.080%    | rebuild-7          |
 +-------+-------------------------------------------+--------+-----------+--------------------+
-| Tile  | Metal5 pins and the tile's cells          | 1.5%   | 0.074%    | rebuild-6          |
+| Tile  | Metal5 pins and the tile's cells          | 1.5%   | 0.086%    | rebuild-7          |
 +-------+-------------------------------------------+--------+-----------+--------------------+
 
 
@@ -259,7 +260,7 @@ The scan ports are on the west edge. There are 12 chains, each running from ``sc
 +--------------------+----------------------------------------------+-----------+
 
 
-The chain files of run rebuild-6 give these lengths, and every chain shifted its full length in the
+The chain files of run rebuild-7 give these lengths, and every chain shifted its full length in the
 scan shift simulation of that run (``make scan-shift-top``). Chains 4 to 11 pass through the tiles west of their own tile as feedthroughs,
 so chains 10 and 11 cross tiles 0 to 2 before they reach tile 3.
 
@@ -277,23 +278,23 @@ a change comes at least 28 ns before the next rising edge and 8 ns before the ne
 which clocks the SRAM launch registers of chain 3. Flat timing of both levels in shift mode, with
 sign-off's parasitics and ``scan_en`` changing in that window, meets setup at the next edge and
 hold at this one on all 10,863 pins at both corners (``make scan-enable-timing``, run
-rebuild-6). The least setup slack is 4.052 ns at the slow corner, at a falling-edge SRAM launch
-register, and the least hold slack 3.434 ns, so the window could stretch from 0.6 to 16.0 ns. The
+rebuild-7). The least setup slack is 5.037 ns at the slow corner, at a falling-edge SRAM launch
+register, and the least hold slack 2.931 ns, so the window could stretch from 1.1 to 17.0 ns. The
 arrivals below count from the change at the port.
 
-+---------+--------+--------------------+--------------------+--------------------+--------------------+
-| Level   | Pins   | Slow, earliest     | Slow, latest       | Fast, earliest     | Fast, latest       |
-+=========+========+====================+====================+====================+====================+
-| Top     | 3,851  | 2.219 ns           | 9.076 ns           | 0.719 ns           | 3.139 ns           |
-+---------+--------+--------------------+--------------------+--------------------+--------------------+
-| Tile 0  | 1,753  | 8.292 ns           | 13.760 ns          | 2.835 ns           | 4.706 ns           |
-+---------+--------+--------------------+--------------------+--------------------+--------------------+
-| Tile 1  | 1,753  | 10.529 ns          | 16.535 ns          | 3.631 ns           | 5.703 ns           |
-+---------+--------+--------------------+--------------------+--------------------+--------------------+
-| Tile 2  | 1,753  | 12.766 ns          | 19.311 ns          | 4.428 ns           | 6.700 ns           |
-+---------+--------+--------------------+--------------------+--------------------+--------------------+
-| Tile 3  | 1,753  | 15.003 ns          | 22.086 ns          | 5.224 ns           | 7.697 ns           |
-+---------+--------+--------------------+--------------------+--------------------+--------------------+
++--------+-------+----------------+--------------+----------------+--------------+
+| Level  | Pins  | Slow, earliest | Slow, latest | Fast, earliest | Fast, latest |
++========+=======+================+==============+================+==============+
+| Top    | 3,851 | 1.994 ns       | 10.512 ns    | 0.690 ns       | 3.596 ns     |
++--------+-------+----------------+--------------+----------------+--------------+
+| Tile 0 | 1,753 | 8.103 ns       | 12.770 ns    | 2.776 ns       | 4.416 ns     |
++--------+-------+----------------+--------------+----------------+--------------+
+| Tile 1 | 1,753 | 10.283 ns      | 15.471 ns    | 3.555 ns       | 5.389 ns     |
++--------+-------+----------------+--------------+----------------+--------------+
+| Tile 2 | 1,753 | 12.463 ns      | 18.173 ns    | 4.335 ns       | 6.363 ns     |
++--------+-------+----------------+--------------+----------------+--------------+
+| Tile 3 | 1,753 | 14.643 ns      | 20.874 ns    | 5.114 ns       | 7.336 ns     |
++--------+-------+----------------+--------------+----------------+--------------+
 
 8. Keep-out over the notch
 ==========================
@@ -369,8 +370,8 @@ The budget check reads nominal arcs, while sign-off times the layout with 5% der
 clock arrival at the reference register. For the tile's ``west_lane[5]`` at the slow corner its
 setup and hold slacks both came out 0.15 ns above those of a timing session on the layout with the
 same SDC and parasitics, so it does not stand in for sign-off's timing. The tile's views of
-release 2.1 pass every item, with the least budget slack 0.073 ns (a west output minimum), and so do the top's views, with
-the least budget slack 0.148 ns (an APB output minimum).
+release 2.2 pass every item, with the least budget slack 0.084 ns (a west output minimum), and so do the top's views, with
+the least budget slack 0.156 ns (an APB output minimum).
 
 ``make views-check-selftest`` first checks the views as built, which must pass, and then copies of
 them with one fault each, on which the check must fail with the expected line: a LEF pin renamed,
@@ -380,16 +381,16 @@ a TopMetal2 obstruction over the notch.
 11. Sign-off status
 ===================
 
-The views in ``build/views/`` are those of release 2.1, written by ``make views`` in run rebuild-6
-(commit 0659224, ``runs/release/rebuild-6.rst``). Its databases are release 2.0's: the tile's
-databases and the top's synthesized database equal those built from release 2.0's files, and the
-sign-off figures of both levels equal release 2.0's. Both levels gave SIGNOFF PASS in a whole run
-(the tile with 28 checks, the top with 30, the kit's extra DRC rules included) and in a
-release run (``signoff run --release``, the tile with 29 checks, the top with 31), both goals
-met. The top's DRC and LVS take the tiles and the SRAMs as black boxes, the tile having passed its
-own DRC and LVS on the same GDS. Flat timing of both levels, the scan enable timing, the scan shift
-simulation, the floorplan, crossing and IR checks are the project's own, and all passed on these
-databases.
+The views in ``build/views/`` are those of release 2.2, written by ``make views`` in run rebuild-7
+(commits 21aba88 and 64a4aa7, ``runs/release/rebuild-7.rst``). Release 2.2 is not signed off.
+The tile gave SIGNOFF PASS in its whole run (28 checks). The top's whole run failed its electrical
+check on one SRAM output (66.72 fF against 64 fF), and its DRC with the kit's extra rules had not
+finished when this was written; 26 of its checks passed. Flat timing misses the skew limit at
+the slow corner (0.714 ns), and the tile's routed utilization is 53.33%. These misses stand in
+``signoff/pending``. The views check, the scan shift simulation, the scan enable timing, the
+floorplan, crossing, diode and strict antenna checks are the project's own and passed on these
+databases, the tile's utilization aside. Release 2.1's views (run rebuild-6, commit 0659224) are
+the last signed off.
 
 12. Workload power
 ==================
@@ -469,5 +470,57 @@ below.
 | Total                                            | 137.24 mW | 123.00 mW |
 +--------------------------------------------------+-----------+-----------+
 
+Release 2.2 draws 123.49 mW on the same workload (run rebuild-7), 58.35 mW in the top's own cells
+and SRAMs and 16.284 mW in each tile, with the goal of 123.5 mW.
+
 Release 2.0's die is 5,074.08 x 1,622.88 um, with a column of 2,285.28 um and tiles of
 679.68 x 801.36 um.
+
+13. Antenna protection
+======================
+
+Every input of both levels is protected inside its level, so that a wire of the chip, or of the
+top, that ends on an input pin needs no diode for the gates behind it. The flow places an
+``sg13g2_antennanp`` diode over each pin of the table below, and legalisation moves it to the
+nearest free site. A cell that drives the net from within the same reach, such as the tie cells
+grouped along the SRAM edges, does the diode's work. Clock nets take their diodes after the
+clock tree is built. The table gives the pins of release 2.2 (run rebuild-7).
+
++------------------------------------------------------+-------+-------+
+| Pin                                                  | Level | Pins  |
++======================================================+=======+=======+
+| Gate on the net of an input port                     | Tile  | 552   |
++------------------------------------------------------+-------+-------+
+| Input port that no gate uses, beside the pin         | Tile  | 1     |
++------------------------------------------------------+-------+-------+
+| SRAM input                                           | Top   | 3,298 |
++------------------------------------------------------+-------+-------+
+| Tile input on a net that the top drives              | Top   | 552   |
++------------------------------------------------------+-------+-------+
+| Gate on the net of an input port or of a tile output | Top   | 281   |
++------------------------------------------------------+-------+-------+
+| Input port that no gate uses, beside the pin         | Top   | 22    |
++------------------------------------------------------+-------+-------+
+
+A tile-to-tile net has no row beside its pins, because the channels are blocked, and is protected
+by the diodes inside the receiving tile. Each output port of both levels is driven by a buffer
+whose diffusion joins the pin only through the pin's layer (Metal3 on the tile's edges, Metal2 or
+Metal3 on the top's), so the chip must give a diode to a gate of its own that such a wire reaches
+below that layer. The tile holds 840
+diodes and the top 2,274 of its own, those that the router's antenna repair adds included.
+
+``make diode-check`` holds both final databases to the table with a reach of 110 um. Among the
+port buffers along the tile's west edge the rows are full, and 26 of the tile's 553 diodes lie 50
+to 104 um from their gates. ``make antenna-strict`` measures the final GDS of each level, the
+tiles' and SRAMs' layouts included, with the kit's antenna deck edited so that a diode or driver
+counts for a layer only when the net up to that layer joins it. The limit is a cumulative ratio of
+metal to gate area of 200, and ratios up to 220 are accepted. The results of run rebuild-7 are
+below.
+
++-------------------------------+---------------+---------------------------------------------+----------------+----------+
+| Level                         | Nets over 220 | Nets 200 to 220                             | Highest ratio  | Run time |
++===============================+===============+=============================================+================+==========+
+| Tile                          | 0             | 1                                           | 202.89, Metal3 | 207 s    |
++-------------------------------+---------------+---------------------------------------------+----------------+----------+
+| Top, tiles and SRAMs included | 0             | 1 (the tile's, once for its four instances) | 202.89, Metal3 | 1,108 s  |
++-------------------------------+---------------+---------------------------------------------+----------------+----------+

@@ -126,3 +126,8 @@ rebuild-6,mvpp_tile,signoff,0.006277,0,0.0298,0,0,276955,14182,0659224,release/r
 rebuild-6,mvpp,signoff,0.164,0,0.077,0,0,385823,12015,0659224,release/rebuild-6.rst
 rebuild-6-release,mvpp_tile,release,0.006277,0,0.0298,0,0,276955,14182,0659224,release/rebuild-6.rst
 rebuild-6-release,mvpp,release,0.164,0,0.077,0,0,385823,12015,0659224,release/rebuild-6.rst
+rebuild-7-tile-a,mvpp_tile,signoff,-0.10422,-0.1948,0.038657,0,0,282020,14182,3099aa1,release/rebuild-7.rst
+rebuild-7-tile-b,mvpp_tile,signoff,-0.022988,-0.04153,0.033188,0,0,283670,14182,21aba88,release/rebuild-7.rst
+rebuild-7,mvpp_tile,signoff,0.042325,0,0.033431,0,0,283683,14182,64a4aa7,release/rebuild-7.rst
+rebuild-7,mvpp,signoff,0.1048,0,0.023,0,,,12015,64a4aa7,release/rebuild-7.rst
+rebuild-7-final4,mvpp,eco,0.25844,,0.10126,,,,,uncommitted,release/rebuild-7.rst

@@ -34,19 +34,19 @@ mvpp_eco1,wire_length_um,2.44391e+06
 mvpp_tile,bench_field_cycles,218241
 mvpp_tile,bench_field_end_ns,3.60059e+06
 mvpp_tile,bench_field_start_ns,1.75122e+06
-mvpp_tile,cell_area_um2,276955
+mvpp_tile,cell_area_um2,283683
 mvpp_tile,core_area_um2,531910
 mvpp_tile,die_area_um2,544668
 mvpp_tile,excepted_endpoints,12
 mvpp_tile,exceptions,6
-mvpp_tile,hold_slack_ns,0.0298
+mvpp_tile,hold_slack_ns,0.033431
 mvpp_tile,max_delays_ns,0.6
 mvpp_tile,period_ns,8.474
-mvpp_tile,power_mw,16.1707
-mvpp_tile,setup_slack_ns,0.006277
+mvpp_tile,power_mw,16.2838
+mvpp_tile,setup_slack_ns,0.042325
 mvpp_tile,synth_cells,14182
 mvpp_tile,timed_endpoints,7859
-mvpp_tile,wire_length_um,1.14608e+06
+mvpp_tile,wire_length_um,1.15923e+06
 mvpp_tile_eco1,bench_field_cycles,218241
 mvpp_tile_eco1,bench_field_end_ns,3.60059e+06
 mvpp_tile_eco1,bench_field_start_ns,1.75122e+06

@@ -29,10 +29,22 @@ proc pin_class {pin} {
   return "gate"
 }
 
-# Self-test: every diode on the nets of the first pins is removed
+# Self-test: every diode on the nets of the first pins that a diode alone
+# protects is removed. A pin beside its net's driver keeps that protection.
+proc driven_by_cell {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} { return 1 }
+  }
+  return 0
+}
 set removed 0
 if {[info exists ::env(DIODE_CHECK_REMOVE)]} {
-  foreach pin [lrange [::diode_pins $block] 0 [expr {$::env(DIODE_CHECK_REMOVE) - 1}]] {
+  set chosen {}
+  foreach pin [::diode_pins $block] {
+    if {[llength $chosen] == $::env(DIODE_CHECK_REMOVE)} break
+    if {![driven_by_cell [$pin getNet]]} { lappend chosen $pin }
+  }
+  foreach pin $chosen {
     foreach iterm [[$pin getNet] getITerms] {
       set inst [$iterm getInst]
       if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {

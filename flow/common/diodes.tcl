@@ -46,7 +46,7 @@ proc ::diode_pins {block} {
       lappend pins {*}$gates
     }
 
-    # A feedthrough input: no gate at this level
+    # An input with no gate at this level: a feedthrough or an unused port
     if {$port_driven && [llength $gates] == 0 && [llength $tile_inputs] == 0} {
       foreach bterm [$net getBTerms] {
         if {[$bterm getIoType] eq "INPUT"} { lappend pins $bterm }

@@ -7,23 +7,44 @@ to the neighbours' vectors. It is a hard macro in IHP SG13G2 at 118 MHz: a top l
 13 SRAMs in a west column, and a scoring tile `mvpp_tile` placed four times in a row along the
 south edge of an L-shaped outline.
 
-![Routed top of release 2.0 (run power-top-e): SRAM column on the west, four tiles along the south edge, the estimator's notch above them](runs/power/top-2.0b.png)
+![Routed top of release 2.2 (run rebuild-7): SRAM column on the west, four tiles along the south edge, the estimator's notch above them](runs/release/top-2.2.png)
 
-The routed tile of release 2.0, its cells coloured by unit, is in
-[runs/power/tile-2.0b.png](runs/power/tile-2.0b.png) (run power-tile-e).
+The routed tile of release 2.2, its cells coloured by unit, is in
+[runs/release/tile-2.2.png](runs/release/tile-2.2.png) (run rebuild-7, after the tile ECO).
 
-## Status: release 2.1 signed off
+## Status: release 2.2 not signed off
 
-Release 2.1 is the signed-off release. It is release 2.0 with two faults of shift mode mended
+Release 2.2 is release 2.1 with antenna protection for every input of both levels
+([runs/release/rebuild-7.rst](runs/release/rebuild-7.rst)). The level's own antenna check passed
+release 2.1, but it sees neither the gates inside a tile or an SRAM nor the tile's wiring. Read on
+the GDS with the tiles and SRAMs inside, with a diode or driver counted for a layer only when the
+net up to that layer joins it, release 2.1's tile-to-tile scan links are over the limit of 200,
+up to 839 on Metal3 (release 2.1's GDS was not rebuilt to repeat that figure here). Every gate behind an input port of either level, every SRAM input and every
+tile input that the top drives now has a diode or driver beside it (integration notes, section
+13), and that reading finds no net over 220 in either level's GDS. The RTL is release 2.1's, and
+both levels are implemented afresh: the tile with a setup margin after global routing and a
+sizing ECO on its routed database, the top with more Metal5 capacity for its global route.
+
+Release 2.2 is not signed off, and release 2.1 stays the last signed-off release. In run
+rebuild-7 the tile gives SIGNOFF PASS after a sizing ECO on its routed database, and both levels
+pass the antenna checks, but three targets are missed, each listed in `signoff/pending` with its
+figure: one SRAM output over its capacitance limit (66.72 fF against 64 fF, the top's only failed
+sign-off check), flat clock skew (0.714 ns against 0.7 ns at the slow corner) and the tile's
+utilization (53.33% against at most 52.5%), which the diodes and the timing repair raised. A
+fourth electrical ECO round on the same top clears the first two (flat skew 0.591 ns), and a
+trial tile 691.20 um wide came to 51.3%; neither is in the flow yet. Power is 123.49 mW against
+the goal of 123.5 mW.
+
+### Release 2.1
+
+Release 2.1 was release 2.0 with two faults of shift mode mended
 ([runs/release/rebuild-6.rst](runs/release/rebuild-6.rst)). The RTL's simulation checks are held
 off while `scan_mode` is 1, so that entering shift mode no longer stops a simulation, and the
 arrival of `scan_en` at every scan enable pin is timed in shift mode, which gives the tester a
-window of 4 to 12 ns after a rising edge of `clk` for changing it (integration notes, section 7).
-Synthesis removes the checks, so both levels' synthesized databases equal release 2.0's and the
-layout is unchanged. `make signoff` from a clean checkout of commit 0659224 gave SIGNOFF PASS at
-both levels with every own check passing (run rebuild-6), with release 2.0's figures line for line.
-The release runs (`signoff run --release`) give SIGNOFF PASS on the same databases: the tile with
-29 checks and the top with 31.
+window for changing it (integration notes, section 7). `make signoff` from a clean checkout of
+commit 0659224 gave SIGNOFF PASS at both levels with every own check passing (run rebuild-6), with
+release 2.0's figures line for line, and the release runs (`signoff run --release`) gave SIGNOFF
+PASS on the same databases: the tile with 29 checks and the top with 31.
 
 Release 2.0 recovered workload power with the function, the clock and every other target of
 release 1.2 unchanged, as a new implementation of both levels (runs power-tile-e and power-top-e,
@@ -83,36 +104,40 @@ release 1.0 from commit a3c1694 (run rebuild-1.0), recorded at commit fb8e525.
 ## Targets and results
 
 Each figure names the run and commit that produced it. Runs are listed in `runs/runs.csv`, and
-the runs that decided something have a record in `runs/`. The figures are release 2.1's, from
-`make signoff` in a clean checkout of commit 0659224 (run rebuild-6). They equal release 2.0's
-figures of runs power-tile-e (commit ba18ba6) and power-top-e (ECO script of commit 33a32d2)
-line for line, since the databases are release 2.0's.
+the runs that decided something have a record in `runs/`. The figures are release 2.2's, from run
+rebuild-7 (`make signoff` in the working checkout of commit 21aba88, with the tile ECO of commit
+64a4aa7 added during the run). Release 2.1's are in
+[runs/release/rebuild-6.rst](runs/release/rebuild-6.rst). A miss is marked and stands in
+`signoff/pending`.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Field time, fields back to back | at most 236,000 cycles (2 ms) | 218,241 cycles | rebuild-6, 0659224 |
-| Latency, candidate read to capture in the neighbouring tile | at most 14 cycles | the bound of 14 asserted in every sweep of all eight bench runs; release 1.2's pipeline, which measured at most 12 (tile 3), is unchanged | rebuild-6, 0659224 |
-| Tile cells at synthesis | about 17,000 (limit 34,000) | 14,182 | rebuild-6, 0659224 |
-| Top cells at synthesis | about 12,000 (limit 24,000) | 12,015 | rebuild-6, 0659224 |
-| Die area | tile at most 557,000 um2, top at most 8,385,000 um2 | tile 544,668 um2 (679.68 x 801.36 um); top 8,234,623 um2 (5,074.08 x 1,622.88 um) | rebuild-6, 0659224 |
-| Utilization | 52% (51.5% up to 52.5%) in each tile and the column, routed | tile 52.07%; column 51.72% | rebuild-6, 0659224 |
-| Setup, slow corner, 5% OCV, 250 ps | 0 ns | tile +0.0063 ns; top +0.164 ns; flat +0.032 ns | rebuild-6, 0659224 |
-| Hold, fast corner, 50 ps | 0 ns | tile +0.0298 ns; top +0.077 ns; flat +0.077 ns | rebuild-6, 0659224 |
-| Shift mode, 25 MHz | 0 ns | top +2.881 ns setup, +0.077 ns hold | rebuild-6, 0659224 |
-| Clock skew, all core flops | at most 0.7 ns | 0.677 ns slow, 0.432 ns fast, flat | rebuild-6, 0659224 |
-| Link hold, every link group | 0 ns at the fast corner | 22 of 22 pass, flat, least 0.093 ns | rebuild-6, 0659224 |
-| Channels between tiles | at most 15 um | 10.08 um, all three | rebuild-6, 0659224 |
-| Straight tile-to-tile crossings | one layer, no jog | 1,656 of 1,656 on Metal3 with no via or jog | rebuild-6, 0659224 |
-| Tile pins on east and west edges only, pairs aligned | all | 1,129 pins, 552 aligned pairs | rebuild-6, 0659224 |
-| Static IR drop | 1.5% a level, 3% in total | tile 0.074%; top 0.124%; both levels 0.198% | rebuild-6, 0659224 |
-| Scan shift, every chain | all, every clock gate opened by the scan enable | 12 of 12 chains shift their full length (954, 954, 952, 954; 849 and 848 a tile) | rebuild-6, 0659224 |
-| Power, workload, typical corner | top at most 123.5 mW, tile at most 16.3 mW (goals) | top 122.997 mW (10.4% below release 1.2's 137.24 mW); tile 16.171 mW | rebuild-6, 0659224 |
-| LVS and routing | clean | tile clean; top clean (tiles and SRAMs as black boxes) | rebuild-6, 0659224 |
-| DRC | clean | tile clean; top clean, main and extra rules (9,640 s) | rebuild-6, 0659224 |
-| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | tile 100% and 100%, 30 of 30 and 20 of 20 with its own testbench; top 99.4% and 98.5%, 28 of 30 and 17 of 20 | rebuild-6, 0659224 |
+| Field time, fields back to back | at most 236,000 cycles (2 ms) | 218,241 cycles | rebuild-7, 64a4aa7 |
+| Latency, candidate read to capture in the neighbouring tile | at most 14 cycles | the bound of 14 asserted in every sweep of all eight bench runs; release 1.2's pipeline, which measured at most 12 (tile 3), is unchanged | rebuild-7, 64a4aa7 |
+| Tile cells at synthesis | about 17,000 (limit 34,000) | 14,182 | rebuild-7, 64a4aa7 |
+| Top cells at synthesis | about 12,000 (limit 24,000) | 12,015 | rebuild-7, 64a4aa7 |
+| Die area | tile at most 557,000 um2, top at most 8,385,000 um2 | tile 544,668 um2 (679.68 x 801.36 um); top 8,234,623 um2 (5,074.08 x 1,622.88 um) | rebuild-7, 64a4aa7 |
+| Utilization | 52% (51.5% up to 52.5%) in each tile and the column, routed | **miss:** tile 53.33%; column 51.96% | rebuild-7, 64a4aa7 |
+| Setup, slow corner, 5% OCV, 250 ps | 0 ns | tile +0.042 ns; top +0.105 ns; flat +0.042 ns | rebuild-7, 64a4aa7 |
+| Hold, fast corner, 50 ps | 0 ns | tile +0.033 ns; top +0.023 ns; flat +0.023 ns | rebuild-7, 64a4aa7 |
+| Shift mode, 25 MHz | 0 ns | top +2.856 ns setup, +0.023 ns hold | rebuild-7, 64a4aa7 |
+| Clock skew, all core flops | at most 0.7 ns | **miss:** 0.714 ns slow, 0.324 ns fast, flat | rebuild-7, 64a4aa7 |
+| Link hold, every link group | 0 ns at the fast corner | 22 of 22 pass, flat, least 0.090 ns | rebuild-7, 64a4aa7 |
+| Channels between tiles | at most 15 um | 10.08 um, all three | rebuild-7, 64a4aa7 |
+| Straight tile-to-tile crossings | one layer, no jog | 1,656 of 1,656 on Metal3 with no via or jog | rebuild-7, 64a4aa7 |
+| Tile pins on east and west edges only, pairs aligned | all | 1,129 pins, 552 aligned pairs | rebuild-7, 64a4aa7 |
+| Slew, capacitance and fanout | within the limits | tile within; **miss:** top, `u_vector2/u_macro/A_DOUT[7]` drives 66.72 fF against 64 fF | rebuild-7, 64a4aa7 |
+| Static IR drop | 1.5% a level, 3% in total | tile 0.086%; top 0.080% (the IR check's logs); both levels 0.166% | rebuild-7, 64a4aa7 |
+| Scan shift, every chain | all, every clock gate opened by the scan enable | 12 of 12 chains shift their full length (954, 954, 952, 954; 849 and 848 a tile) | rebuild-7, 64a4aa7 |
+| Power, workload, typical corner | top at most 123.5 mW, tile at most 16.3 mW (goals) | top 123.49 mW; tile 16.284 mW | rebuild-7, 64a4aa7 |
+| Antenna, level's own check | no violation | tile and top pass (`signoff`) | rebuild-7, 64a4aa7 |
+| Antenna, GDS with tiles and SRAMs, a diode or driver counted from the metal that joins it | ratio at most 200, up to 220 accepted | 0 nets over 220 at either level; 1 net of the tile at 202.89 (Metal3), counted once for its four instances in the top | rebuild-7, 64a4aa7 |
+| LVS and routing | clean | tile clean; top clean (tiles and SRAMs as black boxes) | rebuild-7, 64a4aa7 |
+| DRC | clean | tile clean; top main rules clean; the kit's extra rules still running at the time of this record (deck extra4) | rebuild-7, 64a4aa7 |
+| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | tile 100% and 100%, 30 of 30 and 20 of 20 with its own testbench; top passes both, with release 2.1's five survivors (17, 29, 90, 95, 107) | rebuild-7, 64a4aa7 |
 | Simulation checks in shift mode | no check of functional operation fires in a legal mode | no assertion fires in 8 of 8 shift-mode entries (`make shift-entry`, EVALUATORS = 1 and 2) | 0659224 |
-| scan_en change in shift mode | settled at every scan enable pin before the next edge, both corners | 4 to 12 ns after a rising edge of clk at 10,863 pins, least setup 4.052 ns, least hold 3.434 ns, flat | rebuild-6, 0659224 |
-| Sign-off | SIGNOFF PASS at both levels | tile: SIGNOFF PASS (whole run, 28 checks; release, 29 checks); top: SIGNOFF PASS (whole run, 30 checks; release, 31 checks) | rebuild-6, 0659224 |
+| scan_en change in shift mode | settled at every scan enable pin before the next edge, both corners | 4 to 12 ns after a rising edge of clk at 10,863 pins, least setup 5.037 ns, least hold 2.931 ns, flat | rebuild-7, 64a4aa7 |
+| Sign-off | SIGNOFF PASS at both levels | **miss:** tile SIGNOFF PASS (whole run, 28 checks); top fails `electrical` (capacitance above), 26 checks pass, and DRC with the extra rules had not finished | rebuild-7, 64a4aa7 |
 
 Release 1.2's figures (tile run eco1-tile, commit ebc8839; top run eco1-top, commit 4376754) are
 kept below for comparison.
@@ -146,11 +171,13 @@ which is the project's sign-off.
 | `make test` | Model unit tests, generated-case check, the EVALUATORS = 1 bench, `signoff run --only lock,design,bench` on both levels, the four-state reset check with its self-test, the shift-mode entry test (`make shift-entry`, with `shift-entry-selftest`), and the mutant and coverage runs (the test command) |
 | `make mutants` | Mutant and coverage runs of `signoff` on both levels |
 | `make tile-place`, `make top-place` | Implementation of each level up to placement (`tile-final` reaches GDS; `top-cts`, `top-route`, `top-finish` follow) |
+| `make tile-eco-parasitics tile-eco` | Sign-off extraction of the routed tile and the sizing ECO on it (variant `eco`, the tile's final database) |
 | `make top-eco-parasitics top-eco` | Sign-off extraction of the routed top and the full ECO round on it (variant `eco`) |
 | `make top-pins-parasitics top-pins` | Sign-off extraction of the ECO database and the electrical ECO round on it (variant `pins`) |
 | `make top-trim-parasitics top-trim` | The electrical round again on the `pins` database (variant `trim`, the top's final database and GDS) |
 | `make views`, `make views-check` | Hand-off views of both levels in `build/views`, and the check that holds them to each other (with `views-check-selftest`) |
 | `make scan-shift-top`, `make flat-timing`, `make scan-enable-timing`, `make top-crossings`, `make top-check-floorplan`, `make tile-check-floorplan`, `make ir-sum` | The project's own checks, each with a self-test target (`-selftest`, and `tile-util-selftest`, `top-util-selftest` for the utilization band) that shows it failing on a bad input |
+| `make diode-check`, `make antenna-strict` | The antenna protection of both levels: every input's gates, SRAM inputs and top-driven tile inputs with a diode or driver within 110 um of the final database, and the kit's antenna deck, read so that a diode or driver counts for a layer only when the net up to that layer joins it, on each level's final GDS with its tiles and SRAMs (each with a `-selftest`) |
 | `make signoff` | Builds both levels from a clean checkout and runs the whole `signoff` on both (`SIGNOFF_ARGS="-j 12 --record"` records the figures), the own checks and the views. Release 2.1's took 4 hours 13 minutes (run rebuild-6), most of it in the top's whole run with the extra DRC rules |
 | `make release` | `signoff run --release` on both levels, after a recorded run |
 | `scripts/power_breakdown.py RUN --level tile\|top` | Power of a sign-off run by unit and role, and its registers by clock activity |
@@ -167,9 +194,23 @@ The build folder `build/` is a link to a folder outside the checkout and is neve
 
 ## Open items
 
-`signoff/pending` holds no row: nothing that a check fails on is open at release 2.1. The items
-below are weaknesses that no check fails on.
+`signoff/pending` lists three misses of run rebuild-7 with their figures: the top's capacitance at `u_vector2/u_macro/A_DOUT[7]` (66.72 fF against 64 fF), flat skew (0.714 ns against 0.7 ns) and the tile's utilization (53.33% against at most 52.5%), and two items of the run itself (no `make signoff` in one piece, no release runs). The items below are weaknesses that no check fails on.
 
+- The strict antenna reading leaves one net of the tile, at 202.89 on Metal3, between 200 and 220, which the customer
+  accepts for that reading. No net of either level is above 220.
+- 26 of the tile's 553 input diodes lie 50 to 104 um from their gates, because the rows beside
+  the port buffers along the west edge are full, so `make diode-check` allows 110 um. A tie cell
+  or a driver within that reach counts as a diode. The strict reading on the final GDS is what
+  shows that these protect the gates.
+- The figures of release 2.1's antenna fault (27 nets, up to 839 on Metal3) are not repeated on
+  this machine, since release 2.1's GDS was not rebuilt.
+- Run rebuild-7 is not one uninterrupted `make signoff` from a clean checkout. The tile's first
+  whole run failed setup by 0.023 ns, the tile ECO was added to the flow during the run and run by
+  its own targets, and the tile's whole run was repeated after it. The top's base route was built
+  against the tile's views from before the ECO, which differ from the final views by up to 0.076 ns
+  (the slow clock-to-output arc of `east_lane[181]`). The top's ECO rounds, its sign-off and flat
+  timing use the final views. A `make signoff` of the final commit in one piece was not run.
+- The release runs (`signoff run --release`) were not made at release 2.2.
 - Of the RTL's assertions, only the latency check is seen to fire in shift mode without its
   scan mode term (`make shift-entry-selftest`). The term of every other assertion rests on the
   reasoning that each assumes functional operation; a copy of release 2.0's RTL with only the
@@ -178,17 +219,16 @@ below are weaknesses that no check fails on.
   held a check off for good would pass it. It checks instead that two bands after shift mode and a
   reset come out word for word.
 - `make scan-enable-timing` times one window, 4 to 12 ns after a rising edge of `clk`, for every
-  scan enable pin. A change outside it is not covered, though the slacks would allow 0.6 to 16.0 ns.
-
-- The top's three ECO rounds add 487 leaf delay buffers (1.38 mW of the 122.997 mW). Each round
-  rounds a leaf's count up from its earliest register, so a leaf a few picoseconds under its
-  target takes a buffer ([runs/power/attempt-2.rst](runs/power/attempt-2.rst), section 5).
-- Flat skew is 0.677 ns against 0.7 ns. The margin rests on the ECO rounds: an electrical round's
-  leaf split puts a feeder 0 lane group one stage late (0.27 ns), and those registers are the
-  top's latest; the tile root correction of the ECO rounds ({0, 0.105, 0.176, 0.216} ns) was
-  measured in one run and is not derived.
-- The tile's setup slack is +0.0063 ns at the slow corner, on a path from `east_exchange_in` into
-  an edge buffer's clock gate.
+  scan enable pin. A change outside it is not covered, though the slacks would allow 1.1 to 17.0 ns.
+- The top's three ECO rounds add 444 leaf delay buffers. Each round rounds a leaf's
+  count up from its earliest register, so a leaf a few picoseconds under its target takes a buffer
+  ([runs/power/attempt-2.rst](runs/power/attempt-2.rst), section 5).
+- Flat skew is 0.714 ns against 0.7 ns. The margin rests on the ECO rounds, and the tile root
+  correction of the ECO rounds ({0, 0.105, 0.176, 0.216} ns) was measured in one run of release
+  2.0 and is not derived.
+- The tile's setup slack of +0.042 ns at the slow corner rests on its sizing ECO; global routing's
+  estimate is up to 0.3 ns pessimistic on the evaluators' sum paths and 0.1 ns optimistic on the
+  edge inputs into clock gates, so the flow before the ECO cannot aim at sign-off's figure.
 - The top's five surviving mutants at release 2.0 make the same changes as five of release 1.2's
   six, and are traced in [runs/tests/mutants.rst](runs/tests/mutants.rst) (sections 2 and 7), each
   with the reason why no input at the top's ports shows it. The top's testbench is locked, and no
@@ -196,5 +236,5 @@ below are weaknesses that no check fails on.
   testbench (`tb/mvpp_tile_tb.sv`), which `signoff` runs in the coverage and mutant checks but not
   at a release, where the tile counts 27 of 30.
 - Release 1.2's weaknesses of ECO 1 (nets routed again, a resynthesized netlist that is not the
-  ECO's) do not apply to release 2.0, which carries ECO 1's change in its RTL and is implemented
-  afresh.
+  ECO's) do not apply to release 2.0 and later, which carry ECO 1's change in their RTL and are
+  implemented afresh.
