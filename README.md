@@ -19,9 +19,10 @@ Release 2.2 is release 2.1 with antenna protection for every input of both level
 release 2.1, but it sees neither the gates inside a tile or an SRAM nor the tile's wiring. Read on
 the GDS with the tiles and SRAMs inside, with a diode or driver counted for a layer only when the
 net up to that layer joins it, release 2.1's tile-to-tile scan links are over the limit of 200,
-up to 839 on Metal3 (release 2.1's GDS was not rebuilt to repeat that figure here). Every gate behind an input port of either level, every SRAM input and every
-tile input that the top drives now has a diode or driver beside it (integration notes, section
-13), and that reading finds no net over 220 in either level's GDS. The RTL is release 2.1's, and
+up to 839 on Metal3 (release 2.1's GDS was not rebuilt to repeat that figure here). Every gate
+behind an input port of either level, every SRAM input and every tile input that the top drives
+now has a diode or driver beside it (integration notes, section 13), and that reading finds no
+net over 220 in either level's GDS. The RTL is release 2.1's, and
 both levels are implemented afresh: the tile with a setup margin after global routing and a
 sizing ECO on its routed database, the top with more Metal5 capacity for its global route.
 
@@ -29,7 +30,7 @@ Release 2.2 is not signed off, and release 2.1 stays the last signed-off release
 rebuild-7 the tile gives SIGNOFF PASS after a sizing ECO on its routed database, and both levels
 pass the antenna checks, but three targets are missed, each listed in `signoff/pending` with its
 figure: one SRAM output over its capacitance limit (66.72 fF against 64 fF, the top's only failed
-sign-off check), flat clock skew (0.714 ns against 0.7 ns at the slow corner) and the tile's
+sign-off check while its extra DRC rules were still running), flat clock skew (0.714 ns against 0.7 ns at the slow corner) and the tile's
 utilization (53.33% against at most 52.5%), which the diodes and the timing repair raised. A
 fourth electrical ECO round on the same top clears the first two (flat skew 0.591 ns), and a
 trial tile 691.20 um wide came to 51.3%; neither is in the flow yet. Power is 123.49 mW against
