@@ -197,8 +197,8 @@ The build folder `build/` is a link to a folder outside the checkout and is neve
 
 `signoff/pending` lists three misses of run rebuild-7 with their figures: the top's capacitance at `u_vector2/u_macro/A_DOUT[7]` (66.72 fF against 64 fF), flat skew (0.714 ns against 0.7 ns) and the tile's utilization (53.33% against at most 52.5%), and two items of the run itself (no `make signoff` in one piece, no release runs). The items below are weaknesses that no check fails on.
 
-- The strict antenna reading leaves one net of the tile, at 202.89 on Metal3, between 200 and 220, which the customer
-  accepts for that reading. No net of either level is above 220.
+- The strict antenna reading leaves one net of the tile, at 202.89 on Metal3, between 200 and 220, where
+  that reading accepts a ratio up to 220 over the limit of 200. No net of either level is above 220.
 - 26 of the tile's 553 input diodes lie 50 to 104 um from their gates, because the rows beside
   the port buffers along the west edge are full, so `make diode-check` allows 110 um. A tie cell
   or a driver within that reach counts as a diode. The strict reading on the final GDS is what
