@@ -114,12 +114,13 @@ signoff-top-run:
 	  || echo mvpp >> $(SIGNOFF_FAILED)
 	tail -n 1 $(BUILD)/signoff-mvpp.log
 
-# The top's base route and its three ECO rounds
+# The top's base route and its four ECO rounds
 signoff-top-build:
 	$(MAKE) top-finish
 	$(MAKE) top-eco-parasitics top-eco
 	$(MAKE) top-pins-parasitics top-pins
 	$(MAKE) top-trim-parasitics top-trim
+	$(MAKE) top-final-parasitics top-final
 
 # The release bars on both levels' databases as built. A release compares
 # its figures with runs/signoff.csv, which a run of its own writes first

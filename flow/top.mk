@@ -58,7 +58,8 @@ TOP_ECO_SOURCE  ?= $(TOP_RESULTS)
 TOP_ECO_MODE    ?= full
 TOP_ECO_SPEF   ?= $(BUILD)/signoff/top_base/parasitics
 
-.PHONY: top-eco-parasitics top-eco top-pins-parasitics top-pins top-trim-parasitics top-trim
+.PHONY: top-eco-parasitics top-eco top-pins-parasitics top-pins top-trim-parasitics top-trim \
+        top-final-parasitics top-final
 
 top-eco-parasitics:
 	$(SIGNOFF) run $(TOP_CONFIG) --only parasitics -D top_results=$(TOP_RESULTS) \
@@ -95,7 +96,6 @@ top-pins:
 # second, for the pins that its own buffers and routes pushed over a limit
 # (one driver at 321.7 fF in run top-52).
 TOP_TRIM_SPEF ?= $(BUILD)/signoff/top_pins/parasitics
-TOP_FINAL      = $(TOP_WORK)/results/ihp-sg13g2/mvpp/trim
 
 top-trim-parasitics:
 	$(SIGNOFF) run $(TOP_CONFIG) --only parasitics \
@@ -106,3 +106,19 @@ top-trim-parasitics:
 top-trim:
 	$(MAKE) top-eco TOP_ECO_VARIANT=trim TOP_ECO_MODE=electrical \
 	  TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/mvpp/pins TOP_ECO_SPEF=$(TOP_TRIM_SPEF)
+
+# A fourth round repeats it on sign-off's extraction of the third (one SRAM
+# output at 66.72 fF against 64 fF in run rebuild-7). Its variant, final, is
+# the top's final database and GDS.
+TOP_FINAL_SPEF ?= $(BUILD)/signoff/top_trim/parasitics
+TOP_FINAL       = $(TOP_WORK)/results/ihp-sg13g2/mvpp/final
+
+top-final-parasitics:
+	$(SIGNOFF) run $(TOP_CONFIG) --only parasitics \
+	  -D top_results=$(TOP_WORK)/results/ihp-sg13g2/mvpp/trim --out $(BUILD)/signoff/top_trim
+	test -s $(TOP_FINAL_SPEF)/slow_1p08V_125C.spef
+	test -s $(TOP_FINAL_SPEF)/fast_1p32V_m40C.spef
+
+top-final:
+	$(MAKE) top-eco TOP_ECO_VARIANT=final TOP_ECO_MODE=electrical \
+	  TOP_ECO_SOURCE=$(TOP_WORK)/results/ihp-sg13g2/mvpp/trim TOP_ECO_SPEF=$(TOP_FINAL_SPEF)

@@ -2,12 +2,12 @@
 include = "signoff/mvpp.limits.toml"
 design  = "design.json"
 
-# The routed top is the variant of the electrical ECO round. The base and
-# ECO variants are extracted alone (top_results set on the command line)
-# for the two ECO rounds.
+# The routed top is the variant of the fourth ECO round, final. The base
+# and earlier ECO variants are extracted alone (top_results set on the
+# command line) for the round after each.
 [vars]
 tile_views  = "build/tile-flow/views"
-top_results = "build/top-flow/results/ihp-sg13g2/mvpp/trim"
+top_results = "build/top-flow/results/ihp-sg13g2/mvpp/final"
 
 [files]
 synth = "build/top-flow/results/ihp-sg13g2/mvpp/base/1_2_yosys.v"

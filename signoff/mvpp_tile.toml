@@ -42,7 +42,7 @@ sdc = ["constraints/tile/mvpp_tile_shift.sdc"]
 # Tile-to-tile links: output -max + input -max >= 8.224 + 0.02 (channel)
 # + 0.2 (tile roots) = 8.444 ns. The sender, whose register may lie across
 # the tile from its port, gets 4.92 ns and the receiver 3.02 ns. The split
-# was set for a tile planned 615 um wide and holds for the 679.68 um tile as
+# was set for a tile planned 615 um wide and holds for the 687.36 um tile as
 # built. Every link output keeps 0.75 ns of minimum delay at the fast
 # corner. The receiver counts on 0.55 ns of it, 0.2 ns going to the skew
 # between tile roots. The same budgets hold in shift mode.

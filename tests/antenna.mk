@@ -5,7 +5,7 @@
 
 ANTENNA_WORK      ?= build/antenna-strict
 ANTENNA_TILE_GDS  ?= build/tile-flow/results/ihp-sg13g2/mvpp_tile/eco/6_final.gds
-ANTENNA_TOP_GDS   ?= build/top-flow/results/ihp-sg13g2/mvpp/trim/6_final.gds
+ANTENNA_TOP_GDS   ?= build/top-flow/results/ihp-sg13g2/mvpp/final/6_final.gds
 ANTENNA_TILE_CELL ?= mvpp_tile
 ANTENNA_TOP_CELL  ?= mvpp
 ANTENNA_TOLERATED ?= 220

@@ -10,7 +10,7 @@ DIODE_WORK    ?= build/diode-check
 # check allows 110 um and the strict antenna check judges the wires.
 DIODE_REACH   ?= 110.0
 DIODE_TILE_DB ?= $(or $(TILE_CHECK_DB),build/tile-flow/results/ihp-sg13g2/mvpp_tile/eco/6_final.odb)
-DIODE_TOP_DB  ?= $(or $(TOP_CHECK_DB),build/top-flow/results/ihp-sg13g2/mvpp/trim/6_final.odb)
+DIODE_TOP_DB  ?= $(or $(TOP_CHECK_DB),build/top-flow/results/ihp-sg13g2/mvpp/final/6_final.odb)
 
 DIODE_CHECK = DIODE_REACH=$(DIODE_REACH) openroad -no_init -threads 4 -exit scripts/check_diodes.tcl
 

@@ -4,7 +4,7 @@
 # ============================================================================
 
 FLAT_WORK         ?= build/flat-timing
-FLAT_TOP_RESULTS  ?= build/top-flow/results/ihp-sg13g2/mvpp/trim
+FLAT_TOP_RESULTS  ?= build/top-flow/results/ihp-sg13g2/mvpp/final
 FLAT_TILE_RESULTS ?= build/tile-flow/results/ihp-sg13g2/mvpp_tile/eco
 FLAT_TOP_SIGNOFF  ?= build/signoff/mvpp
 FLAT_TILE_SIGNOFF ?= build/signoff/mvpp_tile

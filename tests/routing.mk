@@ -6,7 +6,7 @@
 TOP_CHECK_WORK    ?= build/topcheck
 TOP_CHECK_RESULTS ?= build/top-flow/results/ihp-sg13g2/mvpp/base
 TOP_CHECK_DB      ?= $(TOP_CHECK_RESULTS)/3_place.odb
-TOP_CROSSINGS_DB  ?= $(TOP_CHECK_RESULTS)/../trim/6_final.odb
+TOP_CROSSINGS_DB  ?= $(TOP_CHECK_RESULTS)/../final/6_final.odb
 TOP_CHECK_TARGETS ?= flow/top/targets.tcl
 
 # A flow setting as the top's config.mk and the platform give it

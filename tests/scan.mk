@@ -74,7 +74,7 @@ scan-shift-selftest: scan-shift
 SCAN_TOP_RESULTS ?= build/top-flow/results/ihp-sg13g2/mvpp/base
 # The routed top is the electrical ECO variant; before it exists, the
 # newest base stage
-SCAN_TOP_ECO_DB   = $(wildcard $(SCAN_TOP_RESULTS)/../trim/6_final.odb)
+SCAN_TOP_ECO_DB   = $(wildcard $(SCAN_TOP_RESULTS)/../final/6_final.odb)
 SCAN_TOP_DB      ?= $(firstword $(SCAN_TOP_ECO_DB) $(shell ls -t $(SCAN_STAGES:%=$(SCAN_TOP_RESULTS)/%.odb) 2>/dev/null))
 SCAN_TOP_BROKEN  := $(SCAN_WORK)/top-selftest
 SCAN_SRAM         = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

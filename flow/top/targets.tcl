@@ -7,15 +7,15 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Boxes are in um. The column is 2,285.28 um wide and the tile 679.68 um,
-# which puts the die's east edge at 5,074.08 um. The notch above the tile
+# Boxes are in um. The column is 2,285.28 um wide and the tile 687.36 um,
+# which puts the die's east edge at 5,104.80 um. The notch above the tile
 # row belongs to the motion estimator. A utilization in whole percent is met
 # when the routed figure rounds to it.
 set targets(design)           mvpp
 set targets(utilization_max)  52.5
 set targets(utilization_min)  51.5
 set targets(regions)          {{column 0.00 0.00 2285.28 1622.88}}
-set targets(keepouts)         {{notch 2285.28 811.44 5074.08 1622.88}}
+set targets(keepouts)         {{notch 2285.28 811.44 5104.80 1622.88}}
 
 # Facing SRAM pairs: the lower macro is mirrored so that both rows of pins
 # meet in the channel between them.
