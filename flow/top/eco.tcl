@@ -652,7 +652,62 @@ while {[check_antennas] && $antenna_rounds < 3} {
   detailed_route -output_drc $drc_report -verbose 1
   incr antenna_rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# Nets that repair_antennas leaves over the limit (one net at 460 on Metal3
+# in run rebuild-8, whose violation moved from pin to pin over three rounds)
+# get a diode beside every gate on them, and are routed again.
+proc ::antenna_nets {report} {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*Net:\s*(\S+)} $line - name] && $name ni $names} { lappend names $name }
+  }
+  close $file
+  return $names
+}
+proc ::diode_every_gate {block net prefix} {
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set placed 0
+  set index 0
+  foreach pin [$net getITerms] {
+    set cell [[$pin getInst] getMaster]
+    if {[$pin isOutputSignal] || [$cell isBlock] || [$cell getName] eq "sg13g2_antennanp"} continue
+    set distance [::diode_distance $pin]
+    if {$distance >= 0 && $distance <= 5.0} continue
+    while {[$block findInst "${prefix}_$index"] ne "NULL"} { incr index }
+    set inst [odb::dbInst_create $block $master "${prefix}_$index"]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$inst findITerm A] connect $net
+    $net setDoNotTouch $held
+    lassign [::diode_point $pin] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr placed
+  }
+  return $placed
+}
+set antenna_report $::env(REPORTS_DIR)/eco_antennas.log
+for {set round 0} {$round < 3} {incr round} {
+  check_antennas -report_file $antenna_report
+  set names [::antenna_nets $antenna_report]
+  if {![llength $names]} break
+  set routed [::eco_state $block]
+  global_route -start_incremental
+  set placed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+    if {$net eq "NULL"} { utl::error FLW 57 "antenna net $name not found" }
+    incr placed [::diode_every_gate $block $net eco_gate_antenna]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  ::eco_legalise $block $routed
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report -verbose 1
+  utl::info FLW 83 "antenna nets [join $names]: $placed diodes beside their gates"
+}
+check_antennas -report_file $antenna_report
 
 if {[catch {check_placement -verbose} message]} {
   utl::error FLW 97 "placement check failed before fill: $message"
