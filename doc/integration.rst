@@ -37,8 +37,8 @@ with the tile's.
 
 
 The views are made from the final database of each level: the tile's ``6_final.odb``, and the
-top's in the variant that ``signoff/mvpp.toml`` names as ``top_results`` (now ``trim``, the base
-route followed by its three ECO rounds). Sign-off's extraction
+top's in the variant that ``signoff/mvpp.toml`` names as ``top_results`` (now ``final``, the base
+route followed by its four ECO rounds). Sign-off's extraction
 (``signoff run --only parasitics``) is run first, and every view but the GDS is written from the
 copy of the database that sign-off extracted, whose names match its SPEF. The views are written
 as follows.
@@ -124,37 +124,37 @@ plus that mean arrival. ``clk`` enters on the notch face at its south end, next 
 
 The insertion delays are stated in each timing model: ``min_clock_tree_path`` and
 ``max_clock_tree_path`` give the earliest and latest register, and the comment gives the mean.
-The tile's views of release 2.2 (run rebuild-7) give the figures below, for the rising edge.
+The tile's views of release 2.2 (run rebuild-8) give the figures below, for the rising edge.
 
 +--------------------------+-----------+-----------+-----------+
 | Tile, ``west_clock[0]``  | Earliest  | Latest    | Mean      |
 +==========================+===========+===========+===========+
-| Slow corner              | 1.542 ns  | 1.983 ns  | 1.763 ns  |
+| Slow corner              | 1.785 ns  | 2.147 ns  | 1.962 ns  |
 +--------------------------+-----------+-----------+-----------+
-| Fast corner              | 0.634 ns  | 0.788 ns  | 0.707 ns  |
+| Fast corner              | 0.725 ns  | 0.865 ns  | 0.788 ns  |
 +--------------------------+-----------+-----------+-----------+
 
 
-The top's views of the same run (its ``trim`` variant) give the figures below, for the registers
+The top's views of the same run (its final database, variant ``finalb`` there) give the figures below, for the registers
 clocked on the rising edge of each pin. The mean counts the top's own registers, as sign-off
 does, and the earliest and latest arrivals are the model's.
 
 +-------------------+---------+-----------+-----------+-----------+
 | Top               | Corner  | Earliest  | Latest    | Mean      |
 +===================+=========+===========+===========+===========+
-| ``clk``           | Slow    | 2.321 ns  | 3.406 ns  | 2.921 ns  |
+| ``clk``           | Slow    | 2.186 ns  | 3.505 ns  | 3.032 ns  |
 +-------------------+---------+-----------+-----------+-----------+
-| ``clk``           | Fast    | 0.911 ns  | 1.447 ns  | 1.253 ns  |
+| ``clk``           | Fast    | 0.881 ns  | 1.530 ns  | 1.304 ns  |
 +-------------------+---------+-----------+-----------+-----------+
-| ``pclk``          | Slow    | 0.270 ns  | 0.282 ns  | 0.277 ns  |
+| ``pclk``          | Slow    | 0.262 ns  | 0.283 ns  | 0.272 ns  |
 +-------------------+---------+-----------+-----------+-----------+
-| ``pclk``          | Fast    | 0.118 ns  | 0.126 ns  | 0.124 ns  |
+| ``pclk``          | Fast    | 0.117 ns  | 0.128 ns  | 0.122 ns  |
 +-------------------+---------+-----------+-----------+-----------+
 
 
-The skew across all core registers, tiles included, is 0.714 ns at the slow corner, over the
-0.7 ns limit, and 0.324 ns at the fast corner in flat timing of both levels with sign-off's
-parasitics (run rebuild-7). The miss stands in ``signoff/pending``.
+The skew across all core registers, tiles included, is 0.580 ns at the slow corner and 0.352 ns
+at the fast corner, against the limit of 0.7 ns, in flat timing of both levels with sign-off's
+parasitics (run rebuild-8).
 
 4. Resets
 =========
@@ -219,7 +219,7 @@ MVPP has one supply, ``VDD`` with ``VSS``, for its cells and its SRAMs, whose ``
 ``VDDARRAY!`` and ``VSS!`` pins are joined to it. The supply pins are the top's horizontal
 TopMetal2 straps, 4.00 um wide at a pitch of 60.48 um, which run across the L and are cut back at
 the notch. Below them, TopMetal1 straps 4.00 um wide run upright at a twelfth of the tile pitch
-(57.48 um) and land on the tiles' Metal5 supply pins and on the Metal5 straps over the SRAMs.
+(58.12 um) and land on the tiles' Metal5 supply pins and on the Metal5 straps over the SRAMs.
 
 The chip's grid must connect to every TopMetal2 strap along its length, since sign-off feeds the
 top over all its supply pin shapes. The chip routes no other wiring on TopMetal1 or TopMetal2 over
@@ -231,9 +231,9 @@ drops of the two levels add. The chip's own drop up to the pins is outside it.
 +-------+-------------------------------------------+--------+-----------+--------------------+
 | Level | Measured between                          | Limit  | Measured  | Run                |
 +=======+===========================================+========+===========+====================+
-| Top   | TopMetal2 pins and the tile pins and cells| 1.5%   | 0.080%    | rebuild-7          |
+| Top   | TopMetal2 pins and the tile pins and cells| 1.5%   | 0.088%    | rebuild-8          |
 +-------+-------------------------------------------+--------+-----------+--------------------+
-| Tile  | Metal5 pins and the tile's cells          | 1.5%   | 0.086%    | rebuild-7          |
+| Tile  | Metal5 pins and the tile's cells          | 1.5%   | 0.077%    | rebuild-8          |
 +-------+-------------------------------------------+--------+-----------+--------------------+
 
 
@@ -260,7 +260,7 @@ The scan ports are on the west edge. There are 12 chains, each running from ``sc
 +--------------------+----------------------------------------------+-----------+
 
 
-The chain files of run rebuild-7 give these lengths, and every chain shifted its full length in the
+The chain files of run rebuild-8 give these lengths, and every chain shifted its full length in the
 scan shift simulation of that run (``make scan-shift-top``). Chains 4 to 11 pass through the tiles west of their own tile as feedthroughs,
 so chains 10 and 11 cross tiles 0 to 2 before they reach tile 3.
 
@@ -278,33 +278,33 @@ a change comes at least 28 ns before the next rising edge and 8 ns before the ne
 which clocks the SRAM launch registers of chain 3. Flat timing of both levels in shift mode, with
 sign-off's parasitics and ``scan_en`` changing in that window, meets setup at the next edge and
 hold at this one on all 10,863 pins at both corners (``make scan-enable-timing``, run
-rebuild-7). The least setup slack is 5.037 ns at the slow corner, at a falling-edge SRAM launch
-register, and the least hold slack 2.931 ns, so the window could stretch from 1.1 to 17.0 ns. The
+rebuild-8). The least setup slack is 3.208 ns at the slow corner, at a falling-edge SRAM launch
+register, and the least hold slack 3.480 ns, so the window could stretch from 0.5 to 15.2 ns. The
 arrivals below count from the change at the port.
 
 +--------+-------+----------------+--------------+----------------+--------------+
 | Level  | Pins  | Slow, earliest | Slow, latest | Fast, earliest | Fast, latest |
 +========+=======+================+==============+================+==============+
-| Top    | 3,851 | 1.994 ns       | 10.512 ns    | 0.690 ns       | 3.596 ns     |
+| Top    | 3,851 | 2.385 ns       | 12.478 ns    | 0.807 ns       | 4.114 ns     |
 +--------+-------+----------------+--------------+----------------+--------------+
-| Tile 0 | 1,753 | 8.103 ns       | 12.770 ns    | 2.776 ns       | 4.416 ns     |
+| Tile 0 | 1,753 | 7.702 ns       | 13.128 ns    | 2.513 ns       | 4.368 ns     |
 +--------+-------+----------------+--------------+----------------+--------------+
-| Tile 1 | 1,753 | 10.283 ns      | 15.471 ns    | 3.555 ns       | 5.389 ns     |
+| Tile 1 | 1,753 | 9.427 ns       | 15.276 ns    | 3.106 ns       | 5.104 ns     |
 +--------+-------+----------------+--------------+----------------+--------------+
-| Tile 2 | 1,753 | 12.463 ns      | 18.173 ns    | 4.335 ns       | 6.363 ns     |
+| Tile 2 | 1,753 | 11.153 ns      | 17.424 ns    | 3.698 ns       | 5.839 ns     |
 +--------+-------+----------------+--------------+----------------+--------------+
-| Tile 3 | 1,753 | 14.643 ns      | 20.874 ns    | 5.114 ns       | 7.336 ns     |
+| Tile 3 | 1,753 | 12.878 ns      | 19.572 ns    | 4.291 ns       | 6.575 ns     |
 +--------+-------+----------------+--------------+----------------+--------------+
 
 8. Keep-out over the notch
 ==========================
 
 The notch north-east of the column belongs to the estimator. Its corners lie at (2,285.28, 821.52)
-and (5,074.08, 1,622.88) um in the macro's coordinates, and MVPP has no cells, wires, fill or pins
+and (5,104.80, 1,622.88) um in the macro's coordinates, and MVPP has no cells, wires, fill or pins
 there. Placement is blocked from the top of the tile row, 811.44 um, and the 10.08 um strip
 between the tile row and the notch carries the ends of the top's grid.
 
-In the LEF the macro's size is its bounding box, 5,074.08 x 1,622.88 um.
+In the LEF the macro's size is its bounding box, 5,104.80 x 1,622.88 um.
 ``write_abstract_lef -bloat_occupied_layers`` obstructs every occupied layer over the whole
 bounding box, notch included, because the layout's own routing obstruction lies in the notch.
 ``make views`` therefore cuts each obstruction back to two rectangles, the column west of the
@@ -370,8 +370,8 @@ The budget check reads nominal arcs, while sign-off times the layout with 5% der
 clock arrival at the reference register. For the tile's ``west_lane[5]`` at the slow corner its
 setup and hold slacks both came out 0.15 ns above those of a timing session on the layout with the
 same SDC and parasitics, so it does not stand in for sign-off's timing. The tile's views of
-release 2.2 pass every item, with the least budget slack 0.084 ns (a west output minimum), and so do the top's views, with
-the least budget slack 0.156 ns (an APB output minimum).
+release 2.2 pass every item, with the least budget slack 0.067 ns (a west output minimum), and so do the top's
+views, with the least budget slack 0.160 ns (an APB output minimum).
 
 ``make views-check-selftest`` first checks the views as built, which must pass, and then copies of
 them with one fault each, on which the check must fail with the expected line: a LEF pin renamed,
@@ -381,16 +381,16 @@ a TopMetal2 obstruction over the notch.
 11. Sign-off status
 ===================
 
-The views in ``build/views/`` are those of release 2.2, written by ``make views`` in run rebuild-7
-(commits 21aba88 and 64a4aa7, ``runs/release/rebuild-7.rst``). Release 2.2 is not signed off.
-The tile gave SIGNOFF PASS in its whole run (28 checks). The top's whole run failed its electrical
-check on one SRAM output (66.72 fF against 64 fF), and its DRC with the kit's extra rules had not
-finished when this was written; 26 of its checks passed. Flat timing misses the skew limit at
-the slow corner (0.714 ns), and the tile's routed utilization is 53.33%. These misses stand in
-``signoff/pending``. The views check, the scan shift simulation, the scan enable timing, the
-floorplan, crossing, diode and strict antenna checks are the project's own and passed on these
-databases, the tile's utilization aside. Release 2.1's views (run rebuild-6, commit 0659224) are
-the last signed off.
+The views in ``build/views/`` are those of release 2.2, written in run rebuild-8 by ``make
+views``, and for the top by ``make views-top`` from its final database (commits 53f3343 and
+8d127f3, ``runs/release/rebuild-8.rst``). Release 2.2 is not signed off. The tile gave SIGNOFF
+PASS in its whole run (28 checks). The top's whole run on that database passed every check that
+had ended, 27 of them through LVS, and on the database before its antenna repair it failed the
+power goal (125.55 mW against 123.5 mW), and its DRC with the kit's extra rules gave no verdict,
+since one part of the deck had not finished after 180 minutes. These misses stand in
+``signoff/pending``. The views check, the scan shift simulation, the scan enable timing, flat
+timing, the floorplan, crossing, diode and strict antenna checks are the project's own and passed
+on these databases. Release 2.1's views (run rebuild-6, commit 0659224) are the last signed off.
 
 12. Workload power
 ==================
@@ -470,11 +470,14 @@ below.
 | Total                                            | 137.24 mW | 123.00 mW |
 +--------------------------------------------------+-----------+-----------+
 
-Release 2.2 draws 123.49 mW on the same workload (run rebuild-7), 58.35 mW in the top's own cells
-and SRAMs and 16.284 mW in each tile, with the goal of 123.5 mW.
+Release 2.2 draws 125.55 mW on the same workload (run rebuild-8), 60.49 mW in the top's own cells
+and SRAMs and 16.265 mW in each tile, over the goal of 123.5 mW. Against run rebuild-7 (123.49 mW),
+1.99 mW of the rise is in the delay buffers that the top's four ECO rounds put ahead of its clock
+leaves (1,576, against 444).
 
 Release 2.0's die is 5,074.08 x 1,622.88 um, with a column of 2,285.28 um and tiles of
-679.68 x 801.36 um.
+679.68 x 801.36 um. Release 2.2's is 5,104.80 x 1,622.88 um, with the same column and tiles of
+687.36 x 801.36 um.
 
 13. Antenna protection
 ======================
@@ -484,7 +487,7 @@ top, that ends on an input pin needs no diode for the gates behind it. The flow 
 ``sg13g2_antennanp`` diode over each pin of the table below, and legalisation moves it to the
 nearest free site. A cell that drives the net from within the same reach, such as the tie cells
 grouped along the SRAM edges, does the diode's work. Clock nets take their diodes after the
-clock tree is built. The table gives the pins of release 2.2 (run rebuild-7).
+clock tree is built. The table gives the pins of release 2.2 (run rebuild-8).
 
 +------------------------------------------------------+-------+-------+
 | Pin                                                  | Level | Pins  |
@@ -497,7 +500,7 @@ clock tree is built. The table gives the pins of release 2.2 (run rebuild-7).
 +------------------------------------------------------+-------+-------+
 | Tile input on a net that the top drives              | Top   | 552   |
 +------------------------------------------------------+-------+-------+
-| Gate on the net of an input port or of a tile output | Top   | 281   |
+| Gate on the net of an input port or of a tile output | Top   | 274   |
 +------------------------------------------------------+-------+-------+
 | Input port that no gate uses, beside the pin         | Top   | 22    |
 +------------------------------------------------------+-------+-------+
@@ -506,21 +509,23 @@ A tile-to-tile net has no row beside its pins, because the channels are blocked,
 by the diodes inside the receiving tile. Each output port of both levels is driven by a buffer
 whose diffusion joins the pin only through the pin's layer (Metal3 on the tile's edges, Metal2 or
 Metal3 on the top's), so the chip must give a diode to a gate of its own that such a wire reaches
-below that layer. The tile holds 840
-diodes and the top 2,274 of its own, those that the router's antenna repair adds included.
+below that layer. The tile holds 820
+diodes and the top 2,359 of its own, those that the router's antenna repair and the top's ECO
+rounds add included. Where an ECO round's antenna repair leaves a net over the limit, the round
+places a diode beside every gate of that net and routes it again (3 diodes in run rebuild-8).
 
 ``make diode-check`` holds both final databases to the table with a reach of 110 um. Among the
-port buffers along the tile's west edge the rows are full, and 26 of the tile's 553 diodes lie 50
-to 104 um from their gates. ``make antenna-strict`` measures the final GDS of each level, the
+port buffers along the tile's west edge the rows are full, and 18 of the tile's 553 pins have their
+nearest diode 50 to 101 um away. ``make antenna-strict`` measures the final GDS of each level, the
 tiles' and SRAMs' layouts included, with the kit's antenna deck edited so that a diode or driver
 counts for a layer only when the net up to that layer joins it. The limit is a cumulative ratio of
-metal to gate area of 200, and ratios up to 220 are accepted. The results of run rebuild-7 are
+metal to gate area of 200, and ratios up to 220 are accepted. The results of run rebuild-8 are
 below.
 
 +-------------------------------+---------------+---------------------------------------------+----------------+----------+
 | Level                         | Nets over 220 | Nets 200 to 220                             | Highest ratio  | Run time |
 +===============================+===============+=============================================+================+==========+
-| Tile                          | 0             | 1                                           | 202.89, Metal3 | 207 s    |
+| Tile                          | 0             | 1                                           | 202.22, Metal3 | 176 s    |
 +-------------------------------+---------------+---------------------------------------------+----------------+----------+
-| Top, tiles and SRAMs included | 0             | 1 (the tile's, once for its four instances) | 202.89, Metal3 | 1,108 s  |
+| Top, tiles and SRAMs included | 0             | 1 (the tile's, once for its four instances) | 202.22, Metal3 | 1,082 s  |
 +-------------------------------+---------------+---------------------------------------------+----------------+----------+

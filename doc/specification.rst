@@ -43,8 +43,8 @@ interface, and the hand-off in MVPP integration notes.
 |                  | (runs tile-evaluators-2 and top-first-synthesis), against  |           |
 |                  | 17,000 and 12,000 planned                                  |           |
 +------------------+------------------------------------------------------------+-----------+
-| Outline          | An L in a box of 5,074.08 x 1,622.88 um, with a column     | 5.2       |
-|                  | 2,285.28 um wide and tiles of 679.68 x 801.36 um           |           |
+| Outline          | An L in a box of 5,104.80 x 1,622.88 um, with a column     | 5.2       |
+|                  | 2,285.28 um wide and tiles of 687.36 x 801.36 um           |           |
 +------------------+------------------------------------------------------------+-----------+
 
 
@@ -629,7 +629,7 @@ tile 0's west edge. Each tile takes line 0 as its own clock and roots its tree t
 lines 1 to 3 through one ``mvpp_clock_repeater`` (an ``sg13g2_buf_8``) each to its east lines 0
 to 2, and ties east line 3 to 0. Line k therefore reaches tile k after k repeater stages. A stage
 is one repeater followed by a tile pitch of wire, the tile width and one channel, which is
-679.68 + 10.08 = 689.76 um as built. The plan estimated a stage at about 0.36 ns at the slow corner and 0.19 ns at
+687.36 + 10.08 = 697.44 um as built. The plan estimated a stage at about 0.36 ns at the slow corner and 0.19 ns at
 the fast corner, for a 615 um tile.
 
 The top delays line k by 3 - k stages built from the same buffer and the same pitch of wire, and
@@ -837,13 +837,16 @@ height.
 +--------------+------------------------------------+--------------------------------------+--------------------------+
 | Region       | Content                            | Derivation                           | Size as built            |
 +==============+====================================+======================================+==========================+
-| Tile core    | 276,449 um² of cells at global     | 276,449 / 0.52 / 793.80 = 670.4 um,  | 670.08 x 793.80 um       |
-|              | route (run power-tile-a)           | rounded to 1,396 sites               |                          |
+| Tile core    | 279,740 um² of routed cells,       | 279,740 / 0.52 / 793.80 = 677.7 um,  | 677.76 x 793.80 um       |
+|              | interpolated from 283,668 um² in   | rounded to 1,412 sites               |                          |
+|              | a 670.08 um core (run rebuild-7)   |                                      |                          |
+|              | and 277,777 um² in a 681.60 um     |                                      |                          |
+|              | one (run tile-wide)                |                                      |                          |
 +--------------+------------------------------------+--------------------------------------+--------------------------+
-| Tile die     | The core and pin margins of 4.80   | 670.08 + 2 x 4.80, 793.80 + 2 x 3.78 | 679.68 x 801.36 um,      |
-|              | um a side in x and 3.78 um in y    |                                      | 544,668 um²              |
+| Tile die     | The core and pin margins of 4.80   | 677.76 + 2 x 4.80, 793.80 + 2 x 3.78 | 687.36 x 801.36 um,      |
+|              | um a side in x and 3.78 um in y    |                                      | 550,823 um²              |
 +--------------+------------------------------------+--------------------------------------+--------------------------+
-| Tile row     | A channel to tile 0, four tiles    | 10.08 + 4 x (679.68 + 10.08) + 19.68 | 2,788.80 x 811.44 um     |
+| Tile row     | A channel to tile 0, four tiles    | 10.08 + 4 x (687.36 + 10.08) + 19.68 | 2,819.52 x 811.44 um     |
 |              | each followed by a channel, the    |                                      |                          |
 |              | tie strip and the south margin     |                                      |                          |
 +--------------+------------------------------------+--------------------------------------+--------------------------+
@@ -853,10 +856,10 @@ height.
 |              | um² of cells (below)               | 2,285.5 um, rounded down to 4,761    |                          |
 |              |                                    | sites                                |                          |
 +--------------+------------------------------------+--------------------------------------+--------------------------+
-| Die          | The column and the tile row        | 2,285.28 + 2,788.80                  | 5,074.08 x 1,622.88 um,  |
-|              |                                    |                                      | 8,234,623 um²            |
+| Die          | The column and the tile row        | 2,285.28 + 2,819.52                  | 5,104.80 x 1,622.88 um,  |
+|              |                                    |                                      | 8,284,478 um²            |
 +--------------+------------------------------------+--------------------------------------+--------------------------+
-| Notch        | Above the tile row, owned by the   | Die width less the column, die       | 2,788.80 x 811.44 um     |
+| Notch        | Above the tile row, owned by the   | Die width less the column, die       | 2,819.52 x 811.44 um     |
 |              | motion estimator                   | height less the tile row             |                          |
 +--------------+------------------------------------+--------------------------------------+--------------------------+
 

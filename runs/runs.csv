@@ -131,3 +131,7 @@ rebuild-7-tile-b,mvpp_tile,signoff,-0.022988,-0.04153,0.033188,0,0,283670,14182,
 rebuild-7,mvpp_tile,signoff,0.042325,0,0.033431,0,0,283683,14182,64a4aa7,release/rebuild-7.rst
 rebuild-7,mvpp,signoff,0.1048,0,0.023,0,,,12015,64a4aa7,release/rebuild-7.rst
 rebuild-7-final4,mvpp,eco,0.25844,,0.10126,,,,,uncommitted,release/rebuild-7.rst
+tile-wide,mvpp_tile,route,0.17,0,,,0,277777,,uncommitted,release/rebuild-8.rst
+rebuild-8,mvpp_tile,signoff,0.144811,0,0.02347,0,0,280325,14182,53f3343,release/rebuild-8.rst
+rebuild-8-final,mvpp,signoff,0.179554,0,0.09483,0,,407590,12015,53f3343,release/rebuild-8.rst
+rebuild-8,mvpp,signoff,0.179554,0,0.09483,0,,,12015,8d127f3,release/rebuild-8.rst

@@ -2,19 +2,19 @@ name,figure,value
 mvpp,bench_field_cycles,218241
 mvpp,bench_field_end_ns,3.60059e+06
 mvpp,bench_field_start_ns,1.75122e+06
-mvpp,cell_area_um2,385823
-mvpp,core_area_um2,8.17437e+06
-mvpp,die_area_um2,8.23462e+06
-mvpp,excepted_endpoints,89
+mvpp,cell_area_um2,407590
+mvpp,core_area_um2,8.22396e+06
+mvpp,die_area_um2,8.28448e+06
+mvpp,excepted_endpoints,93
 mvpp,exceptions,19
-mvpp,hold_slack_ns,0.077129
+mvpp,hold_slack_ns,0.09483
 mvpp,max_delays_ns,28.474
 mvpp,period_ns,8.474
-mvpp,power_mw,122.997
-mvpp,setup_slack_ns,0.164311
+mvpp,power_mw,125.554
+mvpp,setup_slack_ns,0.179551
 mvpp,synth_cells,12015
-mvpp,timed_endpoints,21058
-mvpp,wire_length_um,2.41e+06
+mvpp,timed_endpoints,21060
+mvpp,wire_length_um,2.42626e+06
 mvpp_eco1,bench_field_cycles,218241
 mvpp_eco1,bench_field_end_ns,3.60059e+06
 mvpp_eco1,bench_field_start_ns,1.75122e+06
@@ -34,19 +34,19 @@ mvpp_eco1,wire_length_um,2.44391e+06
 mvpp_tile,bench_field_cycles,218241
 mvpp_tile,bench_field_end_ns,3.60059e+06
 mvpp_tile,bench_field_start_ns,1.75122e+06
-mvpp_tile,cell_area_um2,283683
-mvpp_tile,core_area_um2,531910
-mvpp_tile,die_area_um2,544668
+mvpp_tile,cell_area_um2,280325
+mvpp_tile,core_area_um2,538006
+mvpp_tile,die_area_um2,550823
 mvpp_tile,excepted_endpoints,12
 mvpp_tile,exceptions,6
-mvpp_tile,hold_slack_ns,0.033431
+mvpp_tile,hold_slack_ns,0.02347
 mvpp_tile,max_delays_ns,0.6
 mvpp_tile,period_ns,8.474
-mvpp_tile,power_mw,16.2838
-mvpp_tile,setup_slack_ns,0.042325
+mvpp_tile,power_mw,16.2652
+mvpp_tile,setup_slack_ns,0.144811
 mvpp_tile,synth_cells,14182
 mvpp_tile,timed_endpoints,7859
-mvpp_tile,wire_length_um,1.15923e+06
+mvpp_tile,wire_length_um,1.14136e+06
 mvpp_tile_eco1,bench_field_cycles,218241
 mvpp_tile_eco1,bench_field_end_ns,3.60059e+06
 mvpp_tile_eco1,bench_field_start_ns,1.75122e+06

@@ -2,6 +2,11 @@
 include = "signoff/mvpp.limits.toml"
 design  = "design.json"
 
+# The kit's extra DRC rules had not finished one part (extra4) on the top
+# after 180 minutes (patience 3) in run rebuild-8, while the other parts took
+# up to 103 minutes; a time-out of 300 minutes lets the check end.
+patience = 5
+
 # The routed top is the variant of the fourth ECO round, final. The base
 # and earlier ECO variants are extracted alone (top_results set on the
 # command line) for the round after each.

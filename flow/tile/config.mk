@@ -29,9 +29,10 @@ export FLOW_SDC           = $(SDC_FILE)
 # The height carries 577 west pins at 1.26 um. The width follows from the
 # routed cells, antenna diodes included, which take less area the wider the
 # core: 283,668 um2 in a core 670.08 um wide (53.33%, run rebuild-7) and
-# 277,777 um2 in one 681.60 um wide (51.34%). Between the two, a core of
-# 1,412 sites (677.76 um) holds about 279,740 um2, 52.0% of its 793.80 um
-# height. The die adds 4.80 um each side for the pins: 687.36 x 801.36 um.
+# 277,777 um2 in one 681.60 um wide (51.34%, run tile-wide). Between the
+# two, a core of 1,412 sites (677.76 um) holds about 279,740 um2, 52.0% of
+# its 793.80 um height; run rebuild-8 routed 52.10%. The die adds 4.80 um
+# each side for the pins: 687.36 x 801.36 um.
 export DIE_AREA           = 0 0 687.36 801.36
 export CORE_AREA          = 4.80 3.78 682.56 797.58
 export PRE_FLOORPLAN_TCL  = $(TILE_FLOW)/floorplan_pre.tcl

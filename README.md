@@ -7,10 +7,10 @@ to the neighbours' vectors. It is a hard macro in IHP SG13G2 at 118 MHz: a top l
 13 SRAMs in a west column, and a scoring tile `mvpp_tile` placed four times in a row along the
 south edge of an L-shaped outline.
 
-![Routed top of release 2.2 (run rebuild-7): SRAM column on the west, four tiles along the south edge, the estimator's notch above them](runs/release/top-2.2.png)
+![Routed top of release 2.2 (run rebuild-8): SRAM column on the west, four tiles along the south edge, the estimator's notch above them](runs/release/top-2.2.png)
 
 The routed tile of release 2.2, its cells coloured by unit, is in
-[runs/release/tile-2.2.png](runs/release/tile-2.2.png) (run rebuild-7, after the tile ECO).
+[runs/release/tile-2.2.png](runs/release/tile-2.2.png) (run rebuild-8).
 
 ## Status: release 2.2 not signed off
 
@@ -22,19 +22,17 @@ net up to that layer joins it, release 2.1's tile-to-tile scan links are over th
 up to 839 on Metal3 (release 2.1's GDS was not rebuilt to repeat that figure here). Every gate
 behind an input port of either level, every SRAM input and every tile input that the top drives
 now has a diode or driver beside it (integration notes, section 13), and that reading finds no
-net over 220 in either level's GDS. The RTL is release 2.1's, and
-both levels are implemented afresh: the tile with a setup margin after global routing and a
-sizing ECO on its routed database, the top with more Metal5 capacity for its global route.
+net over 220 in either level's GDS. The RTL is release 2.1's. The tile is 687.36 um wide, so that
+its routed cells with their diodes fill 52.10% of its core, and the top has a fourth electrical
+ECO round, whose antenna repair places a diode beside every gate of a net that the stock repair
+leaves over the limit ([runs/release/rebuild-8.rst](runs/release/rebuild-8.rst)).
 
 Release 2.2 is not signed off, and release 2.1 stays the last signed-off release. In run
-rebuild-7 the tile gives SIGNOFF PASS after a sizing ECO on its routed database, and both levels
-pass the antenna checks, but three targets are missed, each listed in `signoff/pending` with its
-figure: one SRAM output over its capacitance limit (66.72 fF against 64 fF, the top's only failed
-sign-off check while its extra DRC rules were still running), flat clock skew (0.714 ns against 0.7 ns at the slow corner) and the tile's
-utilization (53.33% against at most 52.5%), which the diodes and the timing repair raised. A
-fourth electrical ECO round on the same top clears the first two (flat skew 0.591 ns), and a
-trial tile 691.20 um wide came to 51.3%; neither is in the flow yet. Power is 123.49 mW against
-the goal of 123.5 mW.
+rebuild-8 the tile gives SIGNOFF PASS, and the top passes every check that finished, timing,
+electrical limits, antenna, LVS, routing and IR among them, and so do flat timing (skew 0.580 ns)
+and every own check. The top misses its power goal: 125.55 mW against 123.5 mW, since its ECO
+rounds put 1,576 delay buffers ahead of its clock leaves (444 in run rebuild-7), 1.99 mW more,
+to bring its early registers within 0.35 ns of a later late end. DRC with the kit's extra rules gave no verdict, as one part of the deck had not finished after 180 minutes; the time-out is now 300 minutes. Both misses stand in `signoff/pending`.
 
 ### Release 2.1
 
@@ -106,39 +104,41 @@ release 1.0 from commit a3c1694 (run rebuild-1.0), recorded at commit fb8e525.
 
 Each figure names the run and commit that produced it. Runs are listed in `runs/runs.csv`, and
 the runs that decided something have a record in `runs/`. The figures are release 2.2's, from run
-rebuild-7 (`make signoff` in the working checkout of commit 21aba88, with the tile ECO of commit
-64a4aa7 added during the run). Release 2.1's are in
+rebuild-8: `make signoff` from an empty build at commit 53f3343, whose top failed the antenna
+check on one net, then the top's fourth ECO round again with the antenna repair of commit 8d127f3
+(variant `finalb`, what `make top-final` now writes), with the top's whole run, its views, flat
+timing and the own checks on that database. Release 2.1's are in
 [runs/release/rebuild-6.rst](runs/release/rebuild-6.rst). A miss is marked and stands in
 `signoff/pending`.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Field time, fields back to back | at most 236,000 cycles (2 ms) | 218,241 cycles | rebuild-7, 64a4aa7 |
-| Latency, candidate read to capture in the neighbouring tile | at most 14 cycles | the bound of 14 asserted in every sweep of all eight bench runs; release 1.2's pipeline, which measured at most 12 (tile 3), is unchanged | rebuild-7, 64a4aa7 |
-| Tile cells at synthesis | about 17,000 (limit 34,000) | 14,182 | rebuild-7, 64a4aa7 |
-| Top cells at synthesis | about 12,000 (limit 24,000) | 12,015 | rebuild-7, 64a4aa7 |
-| Die area | tile at most 557,000 um2, top at most 8,385,000 um2 | tile 544,668 um2 (679.68 x 801.36 um); top 8,234,623 um2 (5,074.08 x 1,622.88 um) | rebuild-7, 64a4aa7 |
-| Utilization | 52% (51.5% up to 52.5%) in each tile and the column, routed | **miss:** tile 53.33%; column 51.96% | rebuild-7, 64a4aa7 |
-| Setup, slow corner, 5% OCV, 250 ps | 0 ns | tile +0.042 ns; top +0.105 ns; flat +0.042 ns | rebuild-7, 64a4aa7 |
-| Hold, fast corner, 50 ps | 0 ns | tile +0.033 ns; top +0.023 ns; flat +0.023 ns | rebuild-7, 64a4aa7 |
-| Shift mode, 25 MHz | 0 ns | top +2.856 ns setup, +0.023 ns hold | rebuild-7, 64a4aa7 |
-| Clock skew, all core flops | at most 0.7 ns | **miss:** 0.714 ns slow, 0.324 ns fast, flat | rebuild-7, 64a4aa7 |
-| Link hold, every link group | 0 ns at the fast corner | 22 of 22 pass, flat, least 0.090 ns | rebuild-7, 64a4aa7 |
-| Channels between tiles | at most 15 um | 10.08 um, all three | rebuild-7, 64a4aa7 |
-| Straight tile-to-tile crossings | one layer, no jog | 1,656 of 1,656 on Metal3 with no via or jog | rebuild-7, 64a4aa7 |
-| Tile pins on east and west edges only, pairs aligned | all | 1,129 pins, 552 aligned pairs | rebuild-7, 64a4aa7 |
-| Slew, capacitance and fanout | within the limits | tile within; **miss:** top, `u_vector2/u_macro/A_DOUT[7]` drives 66.72 fF against 64 fF | rebuild-7, 64a4aa7 |
-| Static IR drop | 1.5% a level, 3% in total | tile 0.086%; top 0.080% (the IR check's logs); both levels 0.166% | rebuild-7, 64a4aa7 |
-| Scan shift, every chain | all, every clock gate opened by the scan enable | 12 of 12 chains shift their full length (954, 954, 952, 954; 849 and 848 a tile) | rebuild-7, 64a4aa7 |
-| Power, workload, typical corner | top at most 123.5 mW, tile at most 16.3 mW (goals) | top 123.49 mW; tile 16.284 mW | rebuild-7, 64a4aa7 |
-| Antenna, level's own check | no violation | tile and top pass (`signoff`) | rebuild-7, 64a4aa7 |
-| Antenna, GDS with tiles and SRAMs, a diode or driver counted from the metal that joins it | ratio at most 200, up to 220 accepted | 0 nets over 220 at either level; 1 net of the tile at 202.89 (Metal3), counted once for its four instances in the top | rebuild-7, 64a4aa7 |
-| LVS and routing | clean | tile clean; top clean (tiles and SRAMs as black boxes) | rebuild-7, 64a4aa7 |
-| DRC | clean | tile clean; top main rules clean; the kit's extra rules still running at the time of this record (deck extra4) | rebuild-7, 64a4aa7 |
-| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | tile 100% and 100%, 30 of 30 and 20 of 20 with its own testbench; top passes both, with release 2.1's five survivors (17, 29, 90, 95, 107) | rebuild-7, 64a4aa7 |
+| Field time, fields back to back | at most 236,000 cycles (2 ms) | 218,241 cycles | rebuild-8, 8d127f3 |
+| Latency, candidate read to capture in the neighbouring tile | at most 14 cycles | the bound of 14 asserted in every sweep of all eight bench runs; release 1.2's pipeline, which measured at most 12 (tile 3), is unchanged | rebuild-8, 8d127f3 |
+| Tile cells at synthesis | about 17,000 (limit 34,000) | 14,182 | rebuild-8, 8d127f3 |
+| Top cells at synthesis | about 12,000 (limit 24,000) | 12,015 | rebuild-8, 8d127f3 |
+| Die area | tile at most 557,000 um2, top at most 8,385,000 um2 | tile 550,823 um2 (687.36 x 801.36 um); top 8,284,478 um2 (5,104.80 x 1,622.88 um) | rebuild-8, 8d127f3 |
+| Utilization | 52% (51.5% up to 52.5%) in each tile and the column, routed | tile 52.10%; column 52.33% | rebuild-8, 8d127f3 |
+| Setup, slow corner, 5% OCV, 250 ps | 0 ns | tile +0.145 ns; top +0.180 ns; flat +0.059 ns | rebuild-8, 8d127f3 |
+| Hold, fast corner, 50 ps | 0 ns | tile +0.023 ns; top +0.095 ns; flat +0.073 ns | rebuild-8, 8d127f3 |
+| Shift mode, 25 MHz | 0 ns | top +2.886 ns setup, +0.095 ns hold | rebuild-8, 8d127f3 |
+| Clock skew, all core flops | at most 0.7 ns | 0.580 ns slow, 0.352 ns fast, flat | rebuild-8, 8d127f3 |
+| Link hold, every link group | 0 ns at the fast corner | 22 of 22 pass, flat, least 0.116 ns | rebuild-8, 8d127f3 |
+| Channels between tiles | at most 15 um | 10.08 um, all three | rebuild-8, 8d127f3 |
+| Straight tile-to-tile crossings | one layer, no jog | 1,656 of 1,656 on Metal3 with no via or jog | rebuild-8, 8d127f3 |
+| Tile pins on east and west edges only, pairs aligned | all | 1,129 pins, 552 aligned pairs | rebuild-8, 8d127f3 |
+| Slew, capacitance and fanout | within the limits | tile and top within | rebuild-8, 8d127f3 |
+| Static IR drop | 1.5% a level, 3% in total | tile 0.077%; top 0.088% (the IR check's logs); both levels 0.165% | rebuild-8, 8d127f3 |
+| Scan shift, every chain | all, every clock gate opened by the scan enable | 12 of 12 chains shift their full length (954, 954, 952, 954; 849 and 848 a tile) | rebuild-8, 8d127f3 |
+| Power, workload, typical corner | top at most 123.5 mW, tile at most 16.3 mW (goals) | **miss:** top 125.55 mW (60.49 mW in its own cells and SRAMs); tile 16.265 mW | rebuild-8, 8d127f3 |
+| Antenna, level's own check | no violation | tile and top pass (`signoff`) | rebuild-8, 8d127f3 |
+| Antenna, GDS with tiles and SRAMs, a diode or driver counted from the metal that joins it | ratio at most 200, up to 220 accepted | 0 nets over 220 at either level; 1 net of the tile at 202.22 (Metal3), counted once for its four instances in the top | rebuild-8, 8d127f3 |
+| LVS and routing | clean | tile clean; top clean (tiles and SRAMs as black boxes) | rebuild-8, 8d127f3 |
+| DRC | clean | tile clean; top: the main rules and five of the six parts of the kit's extra rules clean; **miss:** part extra4 had not finished after 180 minutes, so DRC gave no verdict (time-out now 300 minutes) | rebuild-8, 8d127f3 |
+| Coverage and mutants | 90% of lines and branches; 85% and 70% of mutants | tile 100% and 100%, 30 of 30 and 20 of 20 with its own testbench; top passes both, with release 2.1's five survivors (17, 29, 90, 95, 107) | rebuild-8, 8d127f3 |
 | Simulation checks in shift mode | no check of functional operation fires in a legal mode | no assertion fires in 8 of 8 shift-mode entries (`make shift-entry`, EVALUATORS = 1 and 2) | 0659224 |
-| scan_en change in shift mode | settled at every scan enable pin before the next edge, both corners | 4 to 12 ns after a rising edge of clk at 10,863 pins, least setup 5.037 ns, least hold 2.931 ns, flat | rebuild-7, 64a4aa7 |
-| Sign-off | SIGNOFF PASS at both levels | **miss:** tile SIGNOFF PASS (whole run, 28 checks); top fails `electrical` (capacitance above), 26 checks pass, and DRC with the extra rules had not finished | rebuild-7, 64a4aa7 |
+| scan_en change in shift mode | settled at every scan enable pin before the next edge, both corners | 4 to 12 ns after a rising edge of clk at 10,863 pins, least setup 3.208 ns, least hold 3.480 ns, flat | rebuild-8, 8d127f3 |
+| Sign-off | SIGNOFF PASS at both levels | **miss:** tile SIGNOFF PASS (whole run, 28 checks); the top's whole run on `final` fails `antenna` (one net, since mended), `goals` (power), `drc` (the time-out) and `electrical` (only its stale pending row); on `finalb` it passed every check through `lvs` (27) and had not ended at the time of this record | rebuild-8, 8d127f3 |
 
 Release 1.2's figures (tile run eco1-tile, commit ebc8839; top run eco1-top, commit 4376754) are
 kept below for comparison.
@@ -175,7 +175,8 @@ which is the project's sign-off.
 | `make tile-eco-parasitics tile-eco` | Sign-off extraction of the routed tile and the sizing ECO on it (variant `eco`, the tile's final database) |
 | `make top-eco-parasitics top-eco` | Sign-off extraction of the routed top and the full ECO round on it (variant `eco`) |
 | `make top-pins-parasitics top-pins` | Sign-off extraction of the ECO database and the electrical ECO round on it (variant `pins`) |
-| `make top-trim-parasitics top-trim` | The electrical round again on the `pins` database (variant `trim`, the top's final database and GDS) |
+| `make top-trim-parasitics top-trim` | The electrical round again on the `pins` database (variant `trim`) |
+| `make top-final-parasitics top-final` | The electrical round once more on the `trim` database (variant `final`, the top's final database and GDS) |
 | `make views`, `make views-check` | Hand-off views of both levels in `build/views`, and the check that holds them to each other (with `views-check-selftest`) |
 | `make scan-shift-top`, `make flat-timing`, `make scan-enable-timing`, `make top-crossings`, `make top-check-floorplan`, `make tile-check-floorplan`, `make ir-sum` | The project's own checks, each with a self-test target (`-selftest`, and `tile-util-selftest`, `top-util-selftest` for the utilization band) that shows it failing on a bad input |
 | `make diode-check`, `make antenna-strict` | The antenna protection of both levels: every input's gates, SRAM inputs and top-driven tile inputs with a diode or driver within 110 um of the final database, and the kit's antenna deck, read so that a diode or driver counts for a layer only when the net up to that layer joins it, on each level's final GDS with its tiles and SRAMs (each with a `-selftest`) |
@@ -195,22 +196,26 @@ The build folder `build/` is a link to a folder outside the checkout and is neve
 
 ## Open items
 
-`signoff/pending` lists three misses of run rebuild-7 with their figures: the top's capacitance at `u_vector2/u_macro/A_DOUT[7]` (66.72 fF against 64 fF), flat skew (0.714 ns against 0.7 ns) and the tile's utilization (53.33% against at most 52.5%), and two items of the run itself (no `make signoff` in one piece, no release runs). The items below are weaknesses that no check fails on.
+`signoff/pending` lists the misses of run rebuild-8 with their figures: the top's power (125.55 mW
+against the goal of 123.5 mW), the extra DRC rules' time-out, and two items of the run itself (no `make signoff` that
+signs off in one piece, no release runs). The items below are weaknesses that no check fails on.
 
-- The strict antenna reading leaves one net of the tile, at 202.89 on Metal3, between 200 and 220, where
-  that reading accepts a ratio up to 220 over the limit of 200. No net of either level is above 220.
-- 26 of the tile's 553 input diodes lie 50 to 104 um from their gates, because the rows beside
-  the port buffers along the west edge are full, so `make diode-check` allows 110 um. A tie cell
-  or a driver within that reach counts as a diode. The strict reading on the final GDS is what
-  shows that these protect the gates.
+- The strict antenna reading leaves one net of the tile, at 202.22 on Metal3, between 200 and 220,
+  where that reading accepts a ratio up to 220 over the limit of 200. No net of either level is
+  above 220.
+- 18 of the tile's 553 protected pins have their nearest diode 50 to 101 um away, because the rows
+  beside the port buffers along the west edge are full, so `make diode-check` allows 110 um. A tie
+  cell or a driver within that reach counts as a diode. The strict reading on the final GDS is
+  what shows that these protect the gates.
 - The figures of release 2.1's antenna fault (27 nets, up to 839 on Metal3) are not repeated on
   this machine, since release 2.1's GDS was not rebuilt.
-- Run rebuild-7 is not one uninterrupted `make signoff` from a clean checkout. The tile's first
-  whole run failed setup by 0.023 ns, the tile ECO was added to the flow during the run and run by
-  its own targets, and the tile's whole run was repeated after it. The top's base route was built
-  against the tile's views from before the ECO, which differ from the final views by up to 0.076 ns
-  (the slow clock-to-output arc of `east_lane[181]`). The top's ECO rounds, its sign-off and flat
-  timing use the final views. A `make signoff` of the final commit in one piece was not run.
+- Run rebuild-8's `make signoff` ended with the top failing the antenna check on one net, which
+  the fourth ECO round's stock repair left at 460 on Metal3. The round was run again with the
+  antenna repair of commit 8d127f3 on the same inputs, and the top's whole run, views, flat timing
+  and own checks were run on that database by their own targets. A `make signoff` of commit
+  8d127f3 in one piece was not run.
+- The tile's width comes from two routed builds, 670.08 and 681.60 um wide, by interpolation; its
+  utilization of 52.10% lies 0.40 points inside the band's upper edge.
 - The release runs (`signoff run --release`) were not made at release 2.2.
 - Of the RTL's assertions, only the latency check is seen to fire in shift mode without its
   scan mode term (`make shift-entry-selftest`). The term of every other assertion rests on the
@@ -220,16 +225,22 @@ The build folder `build/` is a link to a folder outside the checkout and is neve
   held a check off for good would pass it. It checks instead that two bands after shift mode and a
   reset come out word for word.
 - `make scan-enable-timing` times one window, 4 to 12 ns after a rising edge of `clk`, for every
-  scan enable pin. A change outside it is not covered, though the slacks would allow 1.1 to 17.0 ns.
-- The top's three ECO rounds add 444 leaf delay buffers. Each round rounds a leaf's
-  count up from its earliest register, so a leaf a few picoseconds under its target takes a buffer
-  ([runs/power/attempt-2.rst](runs/power/attempt-2.rst), section 5).
-- Flat skew is 0.714 ns against 0.7 ns. The margin rests on the ECO rounds, and the tile root
+  scan enable pin. A change outside it is not covered, though the slacks would allow 0.5 to 15.2 ns.
+- The top's four ECO rounds add 1,576 leaf delay buffers (514, 288, 542 and 232), against 444 in
+  run rebuild-7's three, and they draw 3.24 mW, 1.99 mW more. Each round delays every leaf whose
+  earliest register comes more than 0.35 ns ahead of the top's late end. In the first round that
+  end came at 3.275 ns (3.214 ns in rebuild-7), with the tiles' registers 0.06 to 0.1 ns later
+  than in rebuild-7 (tile insertion 1.962 ns mean at the slow corner, against 1.763 ns), while
+  the top's earliest register stayed at 2.58 ns. Each round also rounds a leaf's count up from its earliest register, so a leaf a few
+  picoseconds under its target takes a buffer
+  ([runs/power/attempt-2.rst](runs/power/attempt-2.rst), section 5). This is the power miss.
+- Flat skew is 0.580 ns against 0.7 ns. The margin rests on the ECO rounds, and the tile root
   correction of the ECO rounds ({0, 0.105, 0.176, 0.216} ns) was measured in one run of release
   2.0 and is not derived.
-- The tile's setup slack of +0.042 ns at the slow corner rests on its sizing ECO; global routing's
-  estimate is up to 0.3 ns pessimistic on the evaluators' sum paths and 0.1 ns optimistic on the
-  edge inputs into clock gates, so the flow before the ECO cannot aim at sign-off's figure.
+- The tile's hold slack is +0.023 ns at the fast corner, and its setup slack +0.145 ns at the slow
+  corner; global routing's estimate is up to 0.3 ns pessimistic on the evaluators' sum paths and
+  0.1 ns optimistic on the edge inputs into clock gates, so the flow aims at sign-off's figure only
+  through its margins and the sizing ECO.
 - The top's five surviving mutants at release 2.0 make the same changes as five of release 1.2's
   six, and are traced in [runs/tests/mutants.rst](runs/tests/mutants.rst) (sections 2 and 7), each
   with the reason why no input at the top's ports shows it. The top's testbench is locked, and no
