@@ -172,8 +172,8 @@ Top ECO leaf delay buffers      444                  1,576
 Antenna diodes, tile and top    840 and 2,274        820 and 2,359
 ==============================  ===================  ====================
 
-CI (``.ci/run`` with an empty ``HOME``, in a clone of commit cb917de)
-passed in 691 s.
+CI (``.ci/run`` with an empty ``HOME``, in a clone) passed on commit
+cb917de in 691 s and on commit 06a24d7, the record's first form, in 751 s.
 
 
 4 Not checked
